@@ -1,0 +1,154 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed against the statement of work before design
+work began, by reading only, and again later from a second set of cases. Each
+finding was worked through with numbers, the plan was changed as stated, and
+each needs the test or run in the last column. Findings 1 to 4 of the second
+review are listed as S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Metal1 and Metal5 are both horizontal in SG13G2, so sparse Metal5 straps
+       reach only the rails under them. An 800 um tile has 212 rails; straps at
+       75.6 um reach about 11 per net and leave the rest floating.
+     - serious
+     - A Metal5 strap over every Metal1 rail, joined by via stacks at a fixed
+       interval.
+     - ``check_power_grid`` on both nets at the tile floorplan in CI; sign-off
+       grid and ir at the tile.
+   * - R2
+     - SRAM inputs need 1.03 ns (``A_DIN``) and 0.86 ns (``A_ADDR``) of hold at
+       the slow corner. A scan flop at the same clock arrival misses by 0.69 ns
+       (slow) and 0.28 ns (fast); clock lead alone would break the 0.7 ns skew.
+     - serious
+     - SRAM clock pins lead their flops by about 0.3 ns inside the skew, and each
+       pin channel keeps room for one hold delay cell per data and address input.
+     - Hold at both corners to every SRAM pin after the clock tree; the flat
+       insertion and skew script with SRAM clock pins included.
+   * - R3
+     - With one central flagger and a set in one facing pair, about 527 wires
+       cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
+     - serious
+     - Each set split 64/64 between a north and a south corner-turn pair,
+       kurtosis engines beside the ingest pairs so only flags cross, every field
+       channel budgeted from a written wire count at 60% or less.
+     - Global route of the top floorplan with overflow in the band and gap, and a
+       count of nets crossing each SRAM's height.
+   * - R4
+     - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
+       (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.
+     - serious
+     - The table defines the result: R(n) normalized to [2^16, 2^17) with shift
+       ceil(log2 n), rounding half away from zero; the specification lists the
+       65 entries and the model uses them.
+     - Model self-test sweep over every n and V; the full-scale case in the
+       testbench's arithmetic run.
+   * - R5
+     - Four identical tiles can't pick their own weights from one broadcast,
+       since no tile knows its number.
+     - serious
+     - A separate ``weight_valid`` per tile; ``weight_index`` is the beam.
+     - Testbench configuration run: distinct weights per input, one input active
+       at a time, all four beams checked.
+   * - R6
+     - A compute reset alone can break the visibility stream: clearing the output
+       side drops TVALID without a handshake, and clearing the write pointer makes
+       its Gray code jump.
+     - serious
+     - The output register is cleared only by ``fabric_rst_n``; the write pointer
+       is cleared only through the synchronized fabric reset; a block left open
+       is closed by a cut beat and the next block is marked lost.
+     - Testbench runs with TREADY held low on a beat while ``rst_n`` pulses, with
+       the AXI hold rule asserted; the same with ``fabric_rst_n`` alone.
+   * - R7
+     - In place, a lost set leaves an old word that is read as new data two frames
+       later; a ``tlast`` at set 100 mixes frames for hundreds of reads.
+     - serious
+     - A framing error or an early set restarts ingest, the flagger and the corner
+       turn as a reset does; the stored frame is discarded.
+     - Testbench framing run with a per-frame signature, an early set at set 200
+       and a ``tlast`` at set 100.
+   * - R8
+     - An asynchronous reset of SRAM interface flops can change an input inside
+       the macro's hold window during a weight write.
+     - serious
+     - SRAM interface registers have no asynchronous reset; their enables are
+       cleared synchronously from the synchronized reset.
+     - A netlist query in the flow that no flop driving an SRAM pin has a reset
+       pin on the reset net; testbench reset during weight writes.
+   * - R9
+     - At I = 3 the ingest read-modify-write fills every cycle, so an extra stage
+       would put the write on the next read's edge.
+     - minor
+     - Fixed slots for every I: read at e0, register and flagger read at e1,
+       write at e2.
+     - Simulation at ``MAC_UNITS`` = 10 with sets back to back and the
+       one-access-per-cycle assertion in each SRAM wrapper.
+   * - R10
+     - A skipped sub-block could keep a flag from two frames earlier and zero 32
+       samples.
+     - minor
+     - Every flag bit is written each frame, 0 for a skipped sub-block.
+     - Testbench flagging run with exactly that sequence: one zeroed sample and a
+       count of 63.
+   * - R11
+     - Registering ``scan_en``, ``test_mode`` or ``rst_n`` at the tile pins breaks
+       scan shift and the asynchronous reset.
+     - minor
+     - Those pins and the scan ports are exempt from pin registers.
+     - Scan shift simulation through every tile chain on the tile netlist.
+   * - R12
+     - One shared shift clock would time the crossings as synchronous, with hold
+       near -2 ns between the two trees.
+     - minor
+     - One shift clock per port under its functional name, asynchronous, with the
+       crossings bounded as in ``func``.
+     - Shift-mode hold at the fast corner on the placed top; the crossings check
+       in both modes.
+   * - R13
+     - The FIFO words were missing from the crossing list.
+     - minor
+     - Listed: read under the synchronized pointer, bounded by a maximum delay
+       with no hold check.
+     - Crossings and timing checks in ``func``.
+   * - S1
+     - After a framing error the corner turn is silent for a frame and the link,
+       which counts sets, mislabels every later beam.
+     - serious
+     - ``m_axis_beam_tuser`` is high on the first beat of channel 0, sample 0 of
+       each frame.
+     - Testbench framing run checks the mark after each restart.
+   * - S2
+     - Insertion has no lower bound: a tree at 3.0 to 3.7 ns passes insertion and
+       skew, yet a neighbor built to 5.1 ns takes the new beam beat (hold).
+     - serious
+     - Open: the insertion target is a maximum in the specification's limits. The
+       flat clock script reports both ends against a 4.4 to 5.1 ns window for the
+       port registers.
+     - Flat insertion and skew script after the clock tree (not yet run).
+   * - S3
+     - A framing error during channel 3 leaves channel 4's weights waiting, so the
+       new frame's channel 0 beams use them.
+     - serious
+     - The weight fetch follows the set counter in every frame, with or without
+       reads, so channel 0's weights are fetched at set 448 of the first frame
+       after the restart.
+     - Testbench framing run with a restart during channel 3.
+   * - S4
+     - The moment at which a bank switch acts is undefined; a mid-fetch switch
+       mixes banks across tiles.
+     - minor
+     - The bank is latched once per frame at the fetch of channel 0 (set 448); the
+       old bank may be written after that set.
+     - Testbench configuration run with a bank switch and a write to the old
+       bank right after set 448.
