@@ -1,0 +1,74 @@
+{
+  "top": "bfc_tile",
+  "files": [
+    "rtl/bfc_pkg.sv",
+    "rtl/bfc_clock_gate.sv",
+    "rtl/bfc_tile_mac.sv",
+    "rtl/bfc_tile_acc.sv",
+    "rtl/bfc_tile_beam.sv",
+    "rtl/bfc_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "bfc_tb",
+    "files": [
+      "rtl/bfc_sync.sv",
+      "rtl/bfc_reset_sync.sv",
+      "rtl/bfc_sram_64x64.sv",
+      "rtl/bfc_sram_256x64.sv",
+      "rtl/bfc_stream_rx.sv",
+      "rtl/bfc_config.sv",
+      "rtl/bfc_ingest.sv",
+      "rtl/bfc_flagger_engine.sv",
+      "rtl/bfc_flagger.sv",
+      "rtl/bfc_corner_turn.sv",
+      "rtl/bfc_weight_store.sv",
+      "rtl/bfc_feed.sv",
+      "rtl/bfc_beam_sum.sv",
+      "rtl/bfc_vis_norm.sv",
+      "rtl/bfc_vis_fifo.sv",
+      "rtl/bfc_top.sv",
+      "tb/bfc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+case=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bfc_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bfc_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": 16500
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,23 @@
+include = "signoff/bfc_tile.limits.toml"
+design = "designs/bfc_tile.json"
+
+[files]
+synth = "build/bfc_tile/1_synth.v"
+odb = "build/bfc_tile/6_final.odb"
+gds = "build/bfc_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfc_tile.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfc_tile.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace plain flops after floorplan and chains are stitched by location after placement"
