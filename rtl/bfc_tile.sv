@@ -185,17 +185,34 @@ module bfc_tile #(
   logic signed [13:0] cross_im [30];
   logic [6:0]         cross_count [30];
 
-  for (genvar q = 0; q < 30; q++) begin : g_cross
-    bfc_tile_acc u_acc (
-      .clk           (group_clk[q / MAC_UNITS]),
+  for (genvar u = 0; u < MAC_UNITS; u++) begin : g_acc
+    logic signed [13:0] unit_re [SLOTS];
+    logic signed [13:0] unit_im [SLOTS];
+    logic [6:0]         unit_count [SLOTS];
+
+    bfc_tile_acc #(
+      .UNIT      (u),
+      .MAC_UNITS (MAC_UNITS),
+      .SLOTS     (SLOTS)
+    ) u_acc (
+      .group_clk     (group_clk),
+      .phase         (phase),
       .first         (product_first),
-      .product_re    (product_re[q % MAC_UNITS]),
-      .product_im    (product_im[q % MAC_UNITS]),
-      .product_valid (product_valid[q % MAC_UNITS]),
-      .sum_re        (cross_re[q]),
-      .sum_im        (cross_im[q]),
-      .count         (cross_count[q])
+      .product_re    (product_re[u]),
+      .product_im    (product_im[u]),
+      .product_valid (product_valid[u]),
+      .sum_re        (unit_re),
+      .sum_im        (unit_im),
+      .count         (unit_count)
     );
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      if (u + s * MAC_UNITS < 30) begin : g_used
+        assign cross_re[u + s * MAC_UNITS] = unit_re[s];
+        assign cross_im[u + s * MAC_UNITS] = unit_im[s];
+        assign cross_count[u + s * MAC_UNITS] = unit_count[s];
+      end
+    end
   end
 
   // Autos accumulate with slot 0

@@ -51,29 +51,52 @@ module bfc_tile_beam (
     active <= pending;
   end
 
-  // TERM PRODUCTS
-  logic              term_clk;
-  logic signed [11:0] term_re [4][4];
-  logic signed [11:0] term_im [4][4];
+  // HALF SUMS
+  // Each 8-bit by 4-bit product is formed as two radix-4 Booth rows, and the
+  // rows of two inputs are summed before the register. A negated row is the
+  // one's complement plus a correction bit; subtracted rows use the identity
+  // -(r + n) = ~r + ~n.
+  function automatic logic [10:0] booth_row(input logic [7:0] w, input logic [2:0] bits);
+    logic       one;
+    logic       two;
+    logic       neg;
+    logic [9:0] magnitude;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    neg = bits[2] & ~(bits[1] & bits[0]);
+    magnitude = ({10{one}} & {{2{w[7]}}, w}) | ({10{two}} & {w[7], w, 1'b0});
+    return {neg, neg ? ~magnitude : magnitude};
+  endfunction
 
-  bfc_clock_gate u_term_gate (
+  logic               half_clk;
+  logic signed [12:0] half_re [4][2];
+  logic signed [12:0] half_im [4][2];
+
+  bfc_clock_gate u_half_gate (
     .clk         (clk),
     .enable      (sample_valid),
     .test_enable (scan_en),
-    .gated_clk   (term_clk)
+    .gated_clk   (half_clk)
   );
 
   for (genvar b = 0; b < 4; b++) begin : g_beam
+    logic signed [12:0] row_re [4];
+    logic signed [12:0] row_im [4];
+
     for (genvar j = 0; j < 4; j++) begin : g_input
-      logic [15:0]       weight;
-      logic signed [7:0] w_re;
-      logic signed [7:0] w_im;
-      logic signed [3:0] x_re;
-      logic signed [3:0] x_im;
-      logic signed [11:0] rr;
-      logic signed [11:0] ii;
-      logic signed [11:0] ri;
-      logic signed [11:0] ir;
+      logic [15:0] weight;
+      logic [7:0]  w_re;
+      logic [7:0]  w_im;
+      logic [3:0]  x_re;
+      logic [3:0]  x_im;
+      logic [10:0] rr_low;
+      logic [10:0] rr_high;
+      logic [10:0] ii_low;
+      logic [10:0] ii_high;
+      logic [10:0] ri_low;
+      logic [10:0] ri_high;
+      logic [10:0] ir_low;
+      logic [10:0] ir_high;
 
       assign weight = sample_first ? pending[b][16*j +: 16] : active[b][16*j +: 16];
       assign w_re = weight[7:0];
@@ -81,15 +104,32 @@ module bfc_tile_beam (
       assign x_re = sample[8*j +: 4];
       assign x_im = sample[8*j+4 +: 4];
 
-      // Native operand widths keep the multipliers small
-      assign rr = w_re * x_re;
-      assign ii = w_im * x_im;
-      assign ri = w_re * x_im;
-      assign ir = w_im * x_re;
+      assign rr_low = booth_row(w_re, {x_re[1:0], 1'b0});
+      assign rr_high = booth_row(w_re, x_re[3:1]);
+      assign ii_low = booth_row(w_im, {x_im[1:0], 1'b0});
+      assign ii_high = booth_row(w_im, x_im[3:1]);
+      assign ri_low = booth_row(w_re, {x_im[1:0], 1'b0});
+      assign ri_high = booth_row(w_re, x_im[3:1]);
+      assign ir_low = booth_row(w_im, {x_re[1:0], 1'b0});
+      assign ir_high = booth_row(w_im, x_re[3:1]);
 
-      always_ff @(posedge term_clk) begin
-        term_re[b][j] <= rr - ii;
-        term_im[b][j] <= ri + ir;
+      // wr xr - wi xi
+      assign row_re[j] = 13'(signed'(rr_low[9:0])) + 13'(signed'({rr_high[9:0], 2'b00}))
+                       + 13'({rr_high[10], 1'b0, rr_low[10]})
+                       + 13'(signed'(~ii_low[9:0])) + 13'(signed'({~ii_high[9:0], 2'b00}))
+                       + 13'({~ii_high[10], 1'b0, ~ii_low[10]});
+
+      // wr xi + wi xr
+      assign row_im[j] = 13'(signed'(ri_low[9:0])) + 13'(signed'({ri_high[9:0], 2'b00}))
+                       + 13'({ri_high[10], 1'b0, ri_low[10]})
+                       + 13'(signed'(ir_low[9:0])) + 13'(signed'({ir_high[9:0], 2'b00}))
+                       + 13'({ir_high[10], 1'b0, ir_low[10]});
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      always_ff @(posedge half_clk) begin
+        half_re[b][h] <= row_re[2*h] + row_re[2*h+1];
+        half_im[b][h] <= row_im[2*h] + row_im[2*h+1];
       end
     end
   end
@@ -121,8 +161,8 @@ module bfc_tile_beam (
     logic signed [13:0] sum_re;
     logic signed [13:0] sum_im;
 
-    assign sum_re = 14'(term_re[b][0]) + 14'(term_re[b][1]) + 14'(term_re[b][2]) + 14'(term_re[b][3]);
-    assign sum_im = 14'(term_im[b][0]) + 14'(term_im[b][1]) + 14'(term_im[b][2]) + 14'(term_im[b][3]);
+    assign sum_re = 14'(half_re[b][0]) + 14'(half_re[b][1]);
+    assign sum_im = 14'(half_im[b][0]) + 14'(half_im[b][1]);
     assign beam_next[b] = {sum_im, sum_re};
   end
 
