@@ -1,0 +1,218 @@
+import os
+import random
+import sys
+import unittest
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bfc_model as model  # noqa: E402
+
+SPECIFICATION = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "specification.rst")
+
+
+def reference_reciprocal(count):
+    shift = 0
+    while (1 << shift) < count:
+        shift += 1
+    return shift, round(Fraction(1 << (16 + shift), count))
+
+
+def reference_normalize(value, count):
+    if count == 0:
+        return 0
+    shift, reciprocal = reference_reciprocal(count)
+    exact = Fraction(value * reciprocal, 1 << (8 + shift))
+    magnitude = abs(exact)
+    whole = int(magnitude)
+    if magnitude - whole >= Fraction(1, 2):
+        whole += 1
+    return whole if exact >= 0 else -whole
+
+
+class ReciprocalTable(unittest.TestCase):
+    def test_table_matches_formula(self):
+        self.assertEqual(len(model.RECIPROCAL), 65)
+        for count in range(1, 65):
+            shift, reciprocal = reference_reciprocal(count)
+            self.assertEqual(model.reciprocal_shift(count), shift, count)
+            self.assertEqual(model.RECIPROCAL[count], reciprocal, count)
+            self.assertTrue((1 << 16) <= reciprocal < (1 << 17))
+        self.assertEqual(model.RECIPROCAL[0], 0)
+        self.assertEqual(model.reciprocal_errors(), [])
+
+    def test_normalizer_sweep(self):
+        # every count and every value that 64 samples of 4-bit parts can give
+        for count in range(65):
+            limit = 98 * count
+            for value in range(-limit, limit + 1):
+                expected = reference_normalize(value, count)
+                self.assertEqual(model.normalize(value, count), expected, (value, count))
+                if count:
+                    self.assertLess(abs(expected - Fraction(256 * value, count)), 1)
+        self.assertEqual(model.normalize(5194, 53), 25088)
+        self.assertEqual(model.normalize(-512, 7), -18725)
+        self.assertEqual(model.normalize(512, 7), 18725)
+        self.assertEqual(model.normalize(0, 0), 0)
+
+
+class ProductTable(unittest.TestCase):
+    def test_every_pair_once(self):
+        seen = {}
+        for tile in range(4):
+            for product in range(34):
+                x, y = model.product_inputs(tile, product)
+                pair = (min(x, y), max(x, y))
+                self.assertNotIn(pair, seen, (tile, product))
+                seen[pair] = (tile, product)
+                kind = model.PRODUCT_SLOTS[product][0]
+                self.assertEqual(kind == "auto", x == y)
+        self.assertEqual(len(seen), 136)
+        self.assertEqual(set(seen), {(x, y) for x in range(16) for y in range(x, 16)})
+
+    def test_table_matches_specification(self):
+        with open(SPECIFICATION) as handle:
+            lines = handle.read().splitlines()
+        start = next(i for i, line in enumerate(lines) if line.startswith("   ===  ========  ======"))
+        table = lines[start:start + 38]
+        self.assertEqual([line[3:] for line in table], model.product_table_text().splitlines())
+
+
+class CornerTurn(unittest.TestCase):
+    def test_address_relation(self):
+        for frame in range(6):
+            self.assertEqual(model.write_address(5, frame), model.write_address(5, frame + 3))
+            for n in range(512):
+                channel, sample = n // 64, n % 64
+                self.assertEqual(model.rotl9(n, 3), 8 * sample + channel)
+                self.assertEqual(model.write_address(n, frame + 1),
+                                 model.write_address(8 * sample + channel, frame))
+
+    def test_in_place_read_order(self):
+        store = [None] * 512
+        for frame in range(5):
+            for n in range(512):
+                address = model.write_address(n, frame)
+                if frame:
+                    channel, sample = n // 64, n % 64
+                    self.assertEqual(store[address], (frame - 1, 8 * sample + channel))
+                store[address] = (frame, n)
+
+
+class Arithmetic(unittest.TestCase):
+    def test_beam_rounding(self):
+        cases = {64: 0, 192: 2, 320: 2, 448: 4, -64: 0, -192: -2, -320: -2, -448: -4,
+                 65: 1, 63: 0, -65: -1, -63: 0, 16319: 127, 16320: 127, -16384: -128,
+                 -16448: -128, -16449: -128, 28672: 127, -28672: -128}
+        for total, expected in cases.items():
+            self.assertEqual(model.round_beam(total), expected, total)
+
+    def test_kurtosis_threshold_exact(self):
+        s1, s2 = 2 * 98, 2 * 98 * 98
+        a = 33 * (32 * s2 - s1 * s1) * 4096
+        b = 31 * s1 * s1
+        ratio = Fraction(a, b)
+        self.assertEqual(model.flag_test(0, s1, s2, 0, int(ratio)), 1)
+        self.assertEqual(model.flag_test(0, s1, s2, 0, int(ratio) + 1), 0)
+        s1, s2 = 32 * 50, 32 * 2500
+        self.assertEqual(model.flag_test(0, s1, s2, 0, 0), 0)
+        self.assertEqual(model.flag_test(0, s1, s2, 1, 0xFFFF), 1)
+        self.assertEqual(model.flag_test(1, s1, s2, 1, 0xFFFF), 0)
+        self.assertEqual(model.flag_test(0, 0, 0, 0xFFFF, 0), 0)
+
+
+def two_frames(rng):
+    stimulus = model.Stimulus()
+    stimulus.resets.append((0, 4))
+    weights = {}
+    cycle = 6
+    for channel in range(8):
+        for tile in range(4):
+            for beam in range(4):
+                word = rng.getrandbits(64)
+                weights[channel, tile, beam] = model.unpack_weight_word(word)
+                stimulus.config(cycle, model.config_weight(0, channel, tile, beam, word))
+                cycle += 1
+    stimulus.sample_set(cycle, [(0, 0)] * 16, last=True)
+    first = cycle + 4
+    frames = []
+    for frame in range(2):
+        sets = []
+        for n in range(512):
+            samples = [(rng.randint(-7, 7), rng.randint(-7, 7)) for _ in range(16)]
+            sets.append(samples)
+            stimulus.sample_set(first + 4 * (512 * frame + n), samples, last=n % 8 == 7)
+        frames.append(sets)
+    stimulus.end = first + 4 * 1024 + 400
+    return stimulus, weights, frames, first
+
+
+class Stream(unittest.TestCase):
+    def test_two_frames_against_direct_sums(self):
+        stimulus, weights, frames, first = two_frames(random.Random(11))
+        result = model.Model().run(stimulus)
+        self.assertTrue(all(flag == 0 for *_, flag in result.flag_log))
+
+        self.assertEqual(len(result.beams), 512)
+        for n, beam in enumerate(result.beams):
+            channel, sample = n // 64, n % 64
+            inputs = frames[0][8 * sample + channel]
+            parts = []
+            for b in range(4):
+                real = sum(weights[channel, k // 4, b][k % 4][0] * inputs[k][0]
+                           - weights[channel, k // 4, b][k % 4][1] * inputs[k][1] for k in range(16))
+                imag = sum(weights[channel, k // 4, b][k % 4][0] * inputs[k][1]
+                           + weights[channel, k // 4, b][k % 4][1] * inputs[k][0] for k in range(16))
+                parts.append((model.round_beam(imag) & 255) << 8 | (model.round_beam(real) & 255))
+            self.assertEqual(beam.cycle, first + 4 * (512 + n) + 12)
+            self.assertEqual((beam.first, beam.second), (parts[0] | parts[1] << 16, parts[2] | parts[3] << 16))
+            self.assertEqual(beam.user, int(n == 0))
+
+        self.assertEqual([block.channel for block in result.blocks], list(range(8)))
+        self.assertEqual(result.blocks[0].lost, True)
+        self.assertFalse(any(block.lost for block in result.blocks[1:]))
+        for block in result.blocks:
+            for v, (real, imag, count, out_real, out_imag) in enumerate(block.values):
+                x, y = model.product_inputs(v // 34, v % 34)
+                total = 0
+                for sample in range(64):
+                    a = complex(*frames[0][8 * sample + block.channel][x])
+                    b = complex(*frames[0][8 * sample + block.channel][y])
+                    total += a * b.conjugate()
+                self.assertEqual((real, imag, count), (int(total.real), int(total.imag), 64))
+                self.assertEqual(out_real, reference_normalize(real, 64))
+
+    def test_order_free_requests_are_reported(self):
+        # a write to the channel being fetched, then the same write after its fetch
+        stimulus, _, _, first = two_frames(random.Random(12))
+        set_zero = first + 4 * 512
+        stimulus.config(set_zero + 1, model.config_weight(0, 1, 2, 3, 0))
+        with self.assertRaises(model.OrderFree):
+            model.Model().run(stimulus)
+        del stimulus.beats[set_zero + 1]
+        stimulus.config(set_zero + 4 * 20 + 1, model.config_weight(0, 1, 2, 3, 0))
+        model.Model().run(stimulus)
+
+        stimulus, _, _, first = two_frames(random.Random(12))
+        stimulus.config(first + 4 * 448 - 1, model.config_bank(1))
+        with self.assertRaises(model.OrderFree):
+            model.Model().run(stimulus)
+
+        stimulus, _, _, first = two_frames(random.Random(12))
+        stimulus.config(first + 4 * 260 + 1, model.config_thresholds(0x0800, 0x1000))
+        with self.assertRaises(model.OrderFree):
+            model.Model().run(stimulus)
+
+    def test_restart_on_misplaced_tlast(self):
+        stimulus = model.Stimulus()
+        stimulus.resets.append((0, 4))
+        stimulus.sample_set(6, [(0, 0)] * 16, last=True)
+        stimulus.sample_set(10, [(0, 0)] * 16, last=True)
+        stimulus.sample_set(14, [(1, 0)] * 16, last=False)
+        stimulus.end = 40
+        result = model.Model().run(stimulus)
+        self.assertEqual(result.restarts, [(11, "tlast")])
+        self.assertEqual(result.set_number, 1)
+
+
+if __name__ == "__main__":
+    unittest.main()
