@@ -118,15 +118,25 @@ domain is in reset
 ==============================  ============================================================
 
 A *restart* resets the set counter, the frame counter, ingest, the flagger and
-its flag store, and the corner turn, exactly as a reset does. The stored frame
-is discarded unread, so the corner turn reads nothing during the first frame
-after a restart. The tiles drop their partial channel (the next ``feed_first``
+its flag store, and the corner turn, exactly as a reset does. It takes effect at
+the edge that would have taken the offending set. A feed already launched by
+that edge still goes to the tiles and its beam set still leaves; reads of earlier
+sets that had not yet reached the feed are cancelled. The stored frame is
+discarded unread, so the corner turn reads nothing during the first frame after
+a restart. The tiles drop their partial channel (the next ``feed_first``
 restarts their accumulators). The weight store's fetch schedule follows the set
-counter, so it restarts with it (core specification, section Weights). The beam stream and the
-visibility stream are not reset: what they have already taken still leaves, the
-next visibility block carries the *lost* mark, and the next beam set to leave
-is channel 0, sample 0 of a frame, with ``m_axis_beam_tuser`` high. A restart
-never affects the configuration registers or the weight SRAM contents.
+counter, so it restarts with it (core specification, section Weights).
+
+The beam stream and the visibility stream are not reset. A visibility block
+already being drained completes, the next block carries the *lost* mark, and
+the next beam set to leave is channel 0, sample 0 of a frame, with
+``m_axis_beam_tuser`` high. A restart never affects the configuration
+registers or the weight SRAM contents.
+
+The interval is measured between consecutive sample-set beats at the port in
+every state, dropped sets included, so a set less than I cycles after a dropped
+set is also early. An early set during the hunt makes another restart and does
+not end the hunt, even when it carries ``tlast``.
 
 Without a restart the first frame after a reset produces no reads either, so
 the first beam set leaves during the second frame.
@@ -236,7 +246,9 @@ tuser bit  meaning
 Drain timing and overflow
 -------------------------
 
-The drain requests one result per cycle while the FIFO has room for every beat
+The first request of a channel's block is made in cycle k63 + I + 2, where k63 is
+the cycle in which sample 63 of that channel is on ``feed_data``. The drain
+requests one result per cycle while the FIFO has room for every beat
 that the requests in flight can make, and waits otherwise. At 137.5 MHz and
 I = 4 a block needs at least 136 of its 256 cycles; the fabric side drains a beat
 per ``fabric_clk`` cycle while ``m_axis_vis_tready`` is high, so the sink needs
@@ -294,7 +306,8 @@ event                              outcome
 =================================  ============================================================
 ``rst_n`` alone, mid-traffic       ``s_axis`` beats are dropped; configuration, thresholds and
                                    bank select return to their reset values; ``m_axis_beam``
-                                   tvalid falls at once and stays low until the second frame
+                                   tvalid falls at once (a reset between the two beats of a set leaves beat 1
+                                   without beat 2) and stays low until the second frame
                                    after the reset; the visibility output register and the
                                    FIFO contents are kept and leave as usual; a block left open
                                    in the FIFO is closed by a cut beat after the reset, and the

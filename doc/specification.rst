@@ -155,8 +155,8 @@ B = (M-1) S1^2, an input is flagged for that sub-block when
 
 A sub-block with ``invalid`` set is not tested, and its flag is 0. A sub-block
 with S1 = 0 holds only zero samples; it is not tested and its flag is 0, since
-zero samples add nothing to any product. A sample exactly at a threshold is not
-flagged.
+zero samples add nothing to any product. A sub-block whose kurtosis equals a
+threshold exactly (A = L B or A = H B) is not flagged.
 
 Flags are kept for two frames, 2 x 256 bits, indexed by frame parity, input,
 channel and sub-block. The corner turn reads the flags of frame F while those of
@@ -342,8 +342,15 @@ that tile.
 The fetch follows the set counter, in every frame, with or without reads: when
 set n = 64c is taken (c = 0 to 7), the weight store reads the 16 words of
 channel (c+1) mod 8 and sends word (t, b) to tile t with its own
-``weight_valid`` and ``weight_index`` = b. Channel c + 1 is then read out from
-set 64(c+1) of the next frame on, at least 48 sets after its fetch has ended.
+``weight_valid`` and ``weight_index`` = b. Channel c + 1 is read out from set
+64(c+1) on (set 0 of the next frame for channel 0), at least 48 sets after its
+fetch has ended.
+
+For set 64c taken at edge a, the first word is read at edge a + 5 and is on
+``weight_data`` in cycle a + 6. The same set carries ``feed_first`` of channel
+c, which the tile takes at edge a + 5 and copies into its active set at edge
+a + 6, so the new words never reach the pending set before channel c has taken
+it.
 The fetch of channel 0, at set 448, first latches the bank select, and that
 bank serves all eight channels of the next frame.
 
