@@ -76,7 +76,8 @@
   "model": "model/bfc_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "bfc_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

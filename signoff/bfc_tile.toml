@@ -21,3 +21,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan and chains are stitched by location after placement"
+
+# The tile holds no memory, but its bench runs the whole top, which does
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
