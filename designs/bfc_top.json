@@ -68,7 +68,8 @@
       "+case=flagging",
       "+case=framing",
       "+case=backpressure",
-      "+case=arithmetic"
+      "+case=arithmetic",
+      "+case=reset_weights"
     ],
     "timescale": "1ns/1ps"
   },

@@ -19,11 +19,10 @@ FEED_DELAY = 4                # spine register launches the feed at edge a + 4
 READ_DELAY = 1                # corner-turn read at edge a + 1
 RELEASE_EDGES = 3             # a beat is taken from the third edge with rst_n high
 
-# Window margins for outcomes that the specification leaves to the implementation.
-# A request that falls inside one of them is reported as order free, so the case
-# generator can keep clear of it.
-CONFIG_MARGIN = 8             # edges between a configuration beat and its effect
-FLAG_WINDOW_SETS = 48         # a flag is written within 40 sets of its sub-block
+# Window margins for outcomes that the interface leaves open. A request that falls
+# inside one of them is reported as order free, so the case generator can keep clear
+# of it.
+CONFIG_MARGIN = 8             # edges around a fetch or a reset that make a weight write uncertain
 DRAIN_OPEN_LATEST = 16        # first beat of a block written by start + 16
 DRAIN_CLOSE_EARLIEST = 136    # 136 requests at one per cycle
 DRAIN_CLOSE_LATEST = 160      # last beat written by start + 160 with TREADY high
@@ -273,18 +272,21 @@ class Stimulus:
 # RESULTS
 
 class BeamSet:
-    __slots__ = ("cycle", "first", "second", "user", "read_edge", "optional", "sums", "frame", "n")
+    __slots__ = ("cycle", "first", "second", "user", "read_edge", "feed_edge", "split", "sums", "bus", "frame",
+                 "n")
 
     def line(self):
-        text = f"{self.cycle} {self.first:08x} {self.second:08x} {self.user}"
-        return "optional " + text if self.optional else text
+        if self.split:
+            return f"split {self.cycle} {self.first:08x} {self.user}"
+        return f"{self.cycle} {self.first:08x} {self.second:08x} {self.user}"
 
 
 class Block:
-    def __init__(self, seq, channel, start, frame, values):
+    def __init__(self, seq, channel, feed_cycle, start, frame, values):
         self.seq = seq
         self.channel = channel
-        self.start = start          # first cycle in which a drain request can be answered
+        self.feed_cycle = feed_cycle    # sample 63 on feed_data (k63)
+        self.start = start              # first drain request
         self.frame = frame
         self.values = values        # 136 of (re, im, count, out_re, out_im)
         self.lost = None
@@ -308,11 +310,11 @@ class Block:
 
 
 class WeightWord:
-    __slots__ = ("value", "order_free")
+    __slots__ = ("value", "doubt")
 
-    def __init__(self, value):
+    def __init__(self, value, doubt=None):
         self.value = value
-        self.order_free = False
+        self.doubt = doubt          # why the stored value is not certain
 
 
 # TILE
@@ -352,8 +354,8 @@ class Tile:
                     continue
                 if word is None or word.value is None:
                     raise ModelError(f"undefined weight used at {where}")
-                if word.order_free:
-                    raise OrderFree(f"weight word written during its fetch used at {where}")
+                if word.doubt:
+                    raise OrderFree(f"{word.doubt} used at {where}")
                 wr, wi = unpack_weight_word(word.value)[j]
                 real += wr * xr - wi * xi
                 imag += wr * xi + wi * xr
@@ -377,24 +379,27 @@ class Model:
         self.beams = []
         self.blocks = []
         self.lost_events = []
-        self.threshold_history = []
-        self.flag_tests = []
         self.weight_writes = []
-        self.bank_writes = []
         self.fetches = []
         self.reads = []
         self.flag_log = []
         self.restarts = []
+        self.cancelled = []
 
     # reset and restart
 
     def compute_reset(self, cycle):
-        for edge, _ in self.weight_writes:
+        # a write still in flight when rst_n falls may or may not land
+        for edge, address in self.weight_writes:
             if cycle - CONFIG_MARGIN <= edge <= cycle:
-                raise OrderFree(f"weight write at edge {edge} too close to the reset in cycle {cycle}")
+                stored = self.weight_sram[address]
+                self.weight_sram[address] = WeightWord(stored.value if stored else None,
+                                                       f"weight {address:02x} written at edge {edge} as rst_n fell")
+
+        # beat 1 of a set in the cycle before the reset leaves alone
         for beam in self.beams:
             if beam.cycle == cycle - 1:
-                raise ModelError(f"reset in cycle {cycle} splits the beam set of cycle {beam.cycle}")
+                beam.split = True
         self.beams = [beam for beam in self.beams if beam.cycle < cycle]
 
         kept = []
@@ -415,12 +420,11 @@ class Model:
         self.lost_events.append(cycle)
         self.low = 0
         self.high = 0xFFFF
+        self.latched_thresholds = (self.low, self.high)
         self.bank_select = 0
         self.latched_bank = 0
-        self.threshold_history.append((cycle, self.low, self.high))
         self.tiles = [Tile() for _ in range(TILES)]
         self.last_set_edge = None
-        self.last_timed_edge = None
         self.restart_state()
 
     def restart_state(self):
@@ -435,9 +439,17 @@ class Model:
     def restart(self, edge, kind):
         self.restarts.append((edge, kind))
         self.lost_events.append(edge)
-        for beam in self.beams:
-            if edge - beam.read_edge <= 1:
-                beam.optional = True
+
+        # feeds launched by this edge go on, later ones are cancelled
+        self.cancelled += [beam for beam in self.beams if beam.feed_edge > edge]
+        self.beams = [beam for beam in self.beams if beam.feed_edge <= edge]
+        self.blocks = [block for block in self.blocks if block.feed_cycle <= edge]
+
+        # whether a complete channel not yet draining still drains is left open
+        for block in self.blocks:
+            if block.feed_cycle <= edge <= block.start + DRAIN_OPEN_LATEST:
+                raise OrderFree(f"restart at edge {edge} between sample 63 of channel {block.channel} "
+                                f"and its drain")
         self.restart_state()
 
     # beats
@@ -448,7 +460,7 @@ class Model:
         dropped = set()
         reset_at = {}
         for start, length in stimulus.resets:
-            dropped.update(range(start - 1, start + length + RELEASE_EDGES - 1))
+            dropped.update(range(start, start + length + RELEASE_EDGES - 1))
             reset_at[start] = length
         for cycle in range(stimulus.end + 1):
             if cycle in reset_at:
@@ -469,7 +481,6 @@ class Model:
         if opcode == OPCODE_THRESHOLDS:
             self.low = data & 0xFFFF
             self.high = (data >> 16) & 0xFFFF
-            self.threshold_history.append((edge, self.low, self.high))
         elif opcode == OPCODE_WEIGHT:
             address = (data >> 64) & 0xFF
             word = WeightWord(data & ((1 << 64) - 1))
@@ -478,24 +489,19 @@ class Model:
             for fetch_edge, bank, channel, words in self.fetches:
                 if fetch_edge - CONFIG_MARGIN <= edge <= fetch_edge + 16 * self.interval + CONFIG_MARGIN:
                     if address >> 4 == (bank << 3) | channel:
-                        words[address & 15].order_free = True
+                        words[address & 15].doubt = f"weight {address:02x} written during its fetch"
         elif opcode == OPCODE_BANK:
             self.bank_select = data & 1
-            self.bank_writes.append(edge)
 
     def sample_set(self, edge, last, data):
+        # the interval counts from the previous set beat, dropped or not
         early = self.last_set_edge is not None and edge - self.last_set_edge < self.interval
-        early_timed = self.last_timed_edge is not None and edge - self.last_timed_edge < self.interval
-        if early != early_timed:
-            raise OrderFree(f"set at edge {edge}: interval after an early set")
         self.last_set_edge = edge
-        if not early:
-            self.last_timed_edge = edge
 
         if self.state == HUNT:
-            if early and last:
-                raise OrderFree(f"early set with tlast at edge {edge} during the hunt")
-            if last:
+            if early:
+                self.restart(edge, "early")
+            elif last:
                 self.state = RUN
             return
 
@@ -519,6 +525,8 @@ class Model:
     # set n of frame f
 
     def take_set(self, edge, n, frame, data):
+        if n in (248, 504):
+            self.latched_thresholds = (self.low, self.high)
         address = write_address(n, frame)
         if frame >= 1:
             word = self.corner_read(address)
@@ -580,10 +588,8 @@ class Model:
                 word = self.ingest_sram[sram][address]
                 for half in range(2):
                     field = (word >> (32 * half)) & 0xFFFFFFFF
-                    test = (edge, frame, 2 * sram + half, channel, sub_block,
-                            field & 1, (field >> 1) & 0xFFF, field >> 13)
-                    self.flag_tests.append(test)
-                    flag = flag_test(field & 1, (field >> 1) & 0xFFF, field >> 13, self.low, self.high)
+                    low, high = self.latched_thresholds
+                    flag = flag_test(field & 1, (field >> 1) & 0xFFF, field >> 13, low, high)
                     self.flags[frame % 2][2 * sram + half][channel][sub_block] = flag
                     self.flag_log.append((frame, 2 * sram + half, channel, sub_block, flag))
 
@@ -591,9 +597,6 @@ class Model:
 
     def fetch(self, edge, set_channel):
         if set_channel == 7:
-            for write_edge in self.bank_writes:
-                if edge - CONFIG_MARGIN <= write_edge <= edge + CONFIG_MARGIN:
-                    raise OrderFree(f"bank select at edge {write_edge} too close to set 448 at edge {edge}")
             self.latched_bank = self.bank_select
         channel = (set_channel + 1) % CHANNELS
         bank = self.latched_bank
@@ -601,10 +604,10 @@ class Model:
         for index in range(16):
             address = weight_address(bank, channel, index >> 2, index & 3)
             stored = self.weight_sram[address]
-            word = WeightWord(stored.value if stored is not None else None)
+            word = WeightWord(stored.value, stored.doubt) if stored is not None else WeightWord(None)
             for write_edge, write_address_ in self.weight_writes:
                 if write_address_ == address and edge - CONFIG_MARGIN <= write_edge <= edge:
-                    word.order_free = True
+                    word.doubt = f"weight {address:02x} written during its fetch"
             words.append(word)
             self.tiles[index >> 2].pending[index & 3] = word
         self.fetches = [f for f in self.fetches if f[0] + 16 * self.interval + CONFIG_MARGIN >= edge]
@@ -642,8 +645,10 @@ class Model:
         beam.second = parts[2] | (parts[3] << 16)
         beam.user = int(n == 0)
         beam.read_edge = edge + READ_DELAY
-        beam.optional = False
+        beam.feed_edge = edge + FEED_DELAY
+        beam.split = False
         beam.sums = totals
+        beam.bus = bus
         beam.frame = frame - 1
         beam.n = n
         self.beams.append(beam)
@@ -655,7 +660,7 @@ class Model:
                     values.append((real, imag, count, normalize(real, count), normalize(imag, count)))
             feed_cycle = edge + FEED_DELAY
             start = feed_cycle + self.interval + 2
-            self.blocks.append(Block(None, channel, start, frame - 1, values))
+            self.blocks.append(Block(None, channel, feed_cycle, start, frame - 1, values))
 
     # end of run
 
@@ -673,40 +678,16 @@ class Model:
             block.seq = seq
             lost = previous_cut or previous_start is None
             for event in self.lost_events:
-                if block.start - 2 <= event <= block.start + DRAIN_OPEN_LATEST:
-                    raise OrderFree(f"reset or restart at {event} too close to block start {block.start}")
                 if (previous_start is None or event > previous_start) and event < block.start:
                     lost = True
             block.lost = lost
             previous_cut = block.cut
             previous_start = block.start
 
-        self.check_thresholds()
-
-    def check_thresholds(self):
-        history = sorted(self.threshold_history)
-        for edge, frame, number, channel, sub_block, invalid, s1, s2 in self.flag_tests:
-            # a reset or restart before the flag can be used discards it
-            late = edge + FLAG_WINDOW_SETS * self.interval
-            late = min([late] + [event for event in self.lost_events if event > edge])
-            settings = set()
-            current = None
-            for change, low, high in history:
-                if change <= edge - CONFIG_MARGIN:
-                    current = (low, high)
-                elif change < late:
-                    settings.add((low, high))
-            if current is not None:
-                settings.add(current)
-            results = {flag_test(invalid, s1, s2, low, high) for low, high in settings}
-            if len(results) > 1:
-                raise OrderFree(f"threshold change near the test of input {number} channel {channel} "
-                                f"sub-block {sub_block} at edge {edge}")
-
     # figures
 
     def figures(self):
-        cycles = [beam.cycle for beam in self.beams if not beam.optional]
+        cycles = [beam.cycle for beam in self.beams if not beam.split]
         gaps = [b - a for a, b in zip(cycles, cycles[1:])]
         interval = sum(gaps) / len(gaps) if gaps else None
         latency = max((beam.cycle + 1 - beam.read_edge + 1 for beam in self.beams), default=None)

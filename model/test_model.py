@@ -192,15 +192,37 @@ class Stream(unittest.TestCase):
         stimulus.config(set_zero + 4 * 20 + 1, model.config_weight(0, 1, 2, 3, 0))
         model.Model().run(stimulus)
 
-        stimulus, _, _, first = two_frames(random.Random(12))
-        stimulus.config(first + 4 * 448 - 1, model.config_bank(1))
-        with self.assertRaises(model.OrderFree):
-            model.Model().run(stimulus)
+    def test_bank_select_counts_before_set_448(self):
+        rng = random.Random(13)
+        stimulus, weights, frames, first = two_frames(rng)
+        other = {}
+        cycle = first + 1
+        for channel in range(8):
+            for tile in range(4):
+                for beam in range(4):
+                    word = rng.getrandbits(64)
+                    other[channel, tile, beam] = model.unpack_weight_word(word)
+                    stimulus.config(cycle, model.config_weight(1, channel, tile, beam, word))
+                    cycle += 4
+        for offset, expected in ((-1, other), (1, weights)):
+            stimulus.beats.pop(first + 4 * 448 - 1, None)
+            stimulus.beats.pop(first + 4 * 448 + 1, None)
+            stimulus.config(first + 4 * 448 + offset, model.config_bank(1))
+            result = model.Model().run(stimulus)
+            for n in (0, 1, 64, 511):
+                self.assertEqual(beam_words(frames[0][8 * (n % 64) + n // 64], expected, n // 64),
+                                 (result.beams[n].first, result.beams[n].second))
 
-        stimulus, _, _, first = two_frames(random.Random(12))
-        stimulus.config(first + 4 * 260 + 1, model.config_thresholds(0x0800, 0x1000))
-        with self.assertRaises(model.OrderFree):
-            model.Model().run(stimulus)
+    def test_thresholds_taken_at_set_248(self):
+        stimulus, _, _, first = two_frames(random.Random(14))
+        flagging = model.config_thresholds(0x0FFF, 0x1001)
+        for cycle, flagged in ((first + 4 * 248 - 1, {0, 1}), (first + 4 * 248 + 1, {1})):
+            stimulus.beats.pop(first + 4 * 248 - 1, None)
+            stimulus.beats.pop(first + 4 * 248 + 1, None)
+            stimulus.config(cycle, flagging)
+            result = model.Model().run(stimulus)
+            seen = {sub_block for frame, _, _, sub_block, flag in result.flag_log if frame == 0 and flag}
+            self.assertEqual(seen, flagged)
 
     def test_restart_on_misplaced_tlast(self):
         stimulus = model.Stimulus()
@@ -212,6 +234,79 @@ class Stream(unittest.TestCase):
         result = model.Model().run(stimulus)
         self.assertEqual(result.restarts, [(11, "tlast")])
         self.assertEqual(result.set_number, 1)
+
+    def test_interval_counts_dropped_sets(self):
+        stimulus = model.Stimulus()
+        stimulus.resets.append((0, 4))
+        stimulus.sample_set(6, [(0, 0)] * 16, last=False)
+        stimulus.sample_set(8, [(0, 0)] * 16, last=True)
+        stimulus.sample_set(11, [(0, 0)] * 16, last=True)
+        stimulus.sample_set(15, [(0, 0)] * 16, last=True)
+        stimulus.sample_set(19, [(0, 0)] * 16, last=False)
+        stimulus.end = 40
+        result = model.Model().run(stimulus)
+        # an early set in the hunt restarts and does not end it, even with tlast
+        self.assertEqual(result.restarts, [(9, "early"), (12, "early")])
+        self.assertEqual((result.state, result.set_number), (model.RUN, 1))
+
+    def test_restart_cancels_feeds_not_launched(self):
+        stimulus, _, _, first = two_frames(random.Random(15))
+        early = first + 4 * (512 + 200) - 2
+        stimulus.beats.pop(early + 2)
+        stimulus.sample_set(early, [(0, 0)] * 16, last=False)
+        result = model.Model().run(stimulus)
+        self.assertEqual([beam.n for beam in result.cancelled], [199])
+        self.assertEqual(result.beams[-1].n, 198)
+        self.assertEqual([block.channel for block in result.blocks], [0, 1, 2])
+
+        # at I = 3 a restart by an in-time set cancels the set before it
+        stimulus = model.Stimulus(10)
+        stimulus.resets.append((0, 4))
+        cycle = 6
+        for n in range(513 + 100):
+            stimulus.sample_set(cycle, [(0, 0)] * 16, last=n % 8 == 0)
+            cycle += 3
+        stimulus.sample_set(cycle, [(0, 0)] * 16, last=True)
+        stimulus.end = cycle + 400
+        result = model.Model(10).run(stimulus)
+        self.assertEqual([beam.n for beam in result.cancelled], [99])
+        self.assertEqual(result.restarts, [(cycle + 1, "tlast")])
+
+    def test_reset_splits_beam_set(self):
+        stimulus, _, _, first = two_frames(random.Random(16))
+        beat_one = first + 4 * (512 + 10) + 12
+        stimulus.resets.append((beat_one + 1, 3))
+        for cycle in range(beat_one + 1, beat_one + 6):
+            stimulus.beats.pop(cycle, None)
+        result = model.Model().run(stimulus)
+        self.assertTrue(result.beams[-1].split)
+        self.assertEqual(result.beams[-1].line().split()[:2], ["split", str(beat_one)])
+        self.assertFalse(any(beam.split for beam in result.beams[:-1]))
+
+    def test_write_in_flight_at_reset(self):
+        stimulus, _, _, first = two_frames(random.Random(17))
+        reset = first + 4 * 100 + 2
+        stimulus.resets.append((reset, 3))
+        stimulus.end = reset + 400
+        for cycle in [c for c in stimulus.beats if c >= reset]:
+            del stimulus.beats[cycle]
+        stimulus.config(reset - 1, model.config_weight(0, 2, 1, 0, 5))
+        stimulus.config(reset - 12, model.config_weight(0, 3, 1, 0, 6))
+        result = model.Model().run(stimulus)
+        self.assertIsNotNone(result.weight_sram[model.weight_address(0, 2, 1, 0)].doubt)
+        self.assertEqual(result.weight_sram[model.weight_address(0, 3, 1, 0)].value, 6)
+        self.assertIsNone(result.weight_sram[model.weight_address(0, 3, 1, 0)].doubt)
+
+
+def beam_words(inputs, weights, channel):
+    parts = []
+    for b in range(4):
+        real = sum(weights[channel, k // 4, b][k % 4][0] * inputs[k][0]
+                   - weights[channel, k // 4, b][k % 4][1] * inputs[k][1] for k in range(16))
+        imag = sum(weights[channel, k // 4, b][k % 4][0] * inputs[k][1]
+                   + weights[channel, k // 4, b][k % 4][1] * inputs[k][0] for k in range(16))
+        parts.append((model.round_beam(imag) & 255) << 8 | (model.round_beam(real) & 255))
+    return parts[0] | parts[1] << 16, parts[2] | parts[3] << 16
 
 
 if __name__ == "__main__":

@@ -34,6 +34,7 @@ module bfc_tb;
     logic [31:0] second;
     logic user;
     bit optional;
+    bit split;
   } beam_t;
 
   typedef struct {
@@ -283,10 +284,16 @@ module bfc_tb;
         continue;
       // an optional set may be missing, but if it leaves it must match
       beam.optional = words[0] == "optional";
-      if (beam.optional)
+      beam.split = words[0] == "split";
+      if (beam.optional || beam.split)
         void'(words.pop_front());
-      ok = words.size() == 4 && parse_int(words[0], beam.cycle) && parse_hex(words[1], 8, first)
-           && parse_hex(words[2], 8, second) && parse_bit(words[3], beam.user);
+      second = '0;
+      if (beam.split)
+        ok = words.size() == 3 && parse_int(words[0], beam.cycle) && parse_hex(words[1], 8, first)
+             && parse_bit(words[2], beam.user);
+      else
+        ok = words.size() == 4 && parse_int(words[0], beam.cycle) && parse_hex(words[1], 8, first)
+             && parse_hex(words[2], 8, second) && parse_bit(words[3], beam.user);
       // sets need at least one idle cycle between them to be told apart
       if (ok && beams.size() > 0 && beam.cycle < beams[$].cycle + 2)
         ok = 1'b0;
@@ -422,6 +429,7 @@ module bfc_tb;
   int second_due = -1;
   int beams_seen = 0;
   int optional_missing = 0;
+  int splits_seen = 0;
   logic [31:0] second_data;
   bit   first_matched = 1'b0;
   bit   previous_valid = 1'b0;
@@ -461,6 +469,13 @@ module bfc_tb;
     driven_last = s_axis_tlast;
   endfunction
 
+  // A restart acts at the edge that would take the set driven in cycle now. Reads whose feed
+  // (three edges after the read) is not launched by that edge are cancelled.
+  function automatic void cancel_reads(int now);
+    while (read_cycles.size() > 0 && read_cycles[$] + 3 > now + 1)
+      void'(read_cycles.pop_back());
+  endfunction
+
   // Framing per the input stream rules: which sets lead to a corner-turn read
   function automatic void track_reads(int now);
     if (!rst_n) begin
@@ -475,14 +490,18 @@ module bfc_tb;
       bit early = now - last_set_cycle < SET_INTERVAL;
       last_set_cycle = now;
       if (hunting) begin
-        if (!early && driven_last) begin
+        if (early) begin
+          cancel_reads(now);
+        end else if (driven_last) begin
           hunting = 1'b0;
           set_number = 0;
           frame_number = 0;
         end
       end else if (early || (!driven_last && set_number % 8 == 7)) begin
+        cancel_reads(now);
         hunting = 1'b1;
       end else if (driven_last && set_number % 8 != 7) begin
+        cancel_reads(now);
         set_number = 0;
         frame_number = 0;
       end else begin
@@ -524,15 +543,22 @@ module bfc_tb;
       expected_beat = 0;
       second_due = -1;
       optional_missing++;
-      if (read_cycles.size() > 0)
+      // drop its read only if the bench still holds one due now
+      if (read_cycles.size() > 0 && read_cycles[0] == now + 2 - (latency_first < 0 ? 12 : latency_first))
         void'(read_cycles.pop_front());
     end
+
+    // a reset in the next cycle takes beat 2 of a split set
+    if (expected_beat == 1 && beam.split)
+      second_due = -1;
 
     if (expected_beat == 1) begin
       first_matched = valid && !last && data == beam.first && user == beam.user;
       if (!first_matched)
         fail($sformatf("beam cycle %0d beat 1: expected %s, got %s", now,
                        beat_text(1, beam.first, 0, beam.user), beat_text(valid, data, last, user)));
+      else if (beam.split)
+        splits_seen++;
     end else if (expected_beat == 2) begin
       if (!(valid && last && data == second_data && !user))
         fail($sformatf("beam cycle %0d beat 2: expected %s, got %s", now,
@@ -920,8 +946,8 @@ module bfc_tb;
     if (beams_seen == 0 && blocks_seen == 0)
       fail("no beam set and no vis block was checked");
 
-    $display("case %s, %0d cycles: beam sets %0d of %0d (%0d optional missing)", case_name, cycle, beams_seen,
-             beams.size(), optional_missing);
+    $display("case %s, %0d cycles: beam sets %0d of %0d (%0d optional missing, %0d split by rst_n)", case_name,
+             cycle, beams_seen + splits_seen, beams.size(), optional_missing, splits_seen);
     $display("vis blocks %0d of %0d (%0d skipped), cut beats %0d, beats held %0d cycles (%0d in rst_n)", blocks_seen,
              vis_blocks_listed, blocks_skipped, cuts_seen, held_cycles, held_in_reset);
     if (errors == 0)

@@ -25,7 +25,7 @@ models=(
 
 # BUILD
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL ${DEFINES:-} \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL ${DEFINES:-} \
   -j "$threads" --top-module bfc_tb --Mdir "$build/obj" -o bfc_tb \
   "${models[@]}" "${rtl[@]}" tb/bfc_tb.sv > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"
@@ -48,9 +48,18 @@ failed=0
 for name in "${cases[@]}"; do
   log="$build/$name.log"
   start=$EPOCHREALTIME
-  "$build/obj/bfc_tb" +case="$name" +case_root="$case_root" +period_ns="$period_ns" > "$log" 2>&1 || true
+  status=0
+  "$build/obj/bfc_tb" +case="$name" +case_root="$case_root" +period_ns="$period_ns" > "$log" 2>&1 || status=$?
   seconds=$(awk -v a="$start" -v b="$EPOCHREALTIME" 'BEGIN { printf "%.2f", b - a }')
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+
+  # an assertion in the design stops the run, and any error line fails it
+  error=$(grep -m 1 -E '^(\[[0-9]+\] )?%Error' "$log" || true)
+  if [ -n "$error" ]; then
+    verdict="ERROR $error"
+  elif [ "$status" -ne 0 ]; then
+    verdict="EXIT $status ${verdict:-}"
+  fi
   printf '%-24s %6s s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
   if [ "$verdict" = "BENCH PASS" ]; then
     passed=$((passed + 1))
