@@ -623,6 +623,7 @@ module bfc_tb;
   int vis_index = 0;
   int blocks_seen = 0;
   int cuts_seen = 0;
+  int prefixes_checked = 0;
   int blocks_skipped = 0;
   bit excused = 1'b0;
 
@@ -710,6 +711,28 @@ module bfc_tb;
     excused = 1'b0;
   endfunction
 
+  // Beats before a cut beat are the leading beats of the block that it closes. A block that
+  // the model lists as cut has no data in the list, so only its channel is checked.
+  function automatic void check_cut_prefix(int now);
+    for (int k = vis_index; k < vis_entries.size(); k++) begin
+      if (vis_entries[k].channel != block_channel)
+        continue;
+      if (vis_entries[k].cut)
+        return;
+      for (int j = 0; j < block_count; j++)
+        if (block_data[j] !== vis_words[vis_entries[k].offset + j]) begin
+          fail($sformatf("vis seq %0d beat %0d fabric cycle %0d: cut block expected %016h, got %016h",
+                         vis_entries[k].seq, j, block_cycles[j], vis_words[vis_entries[k].offset + j],
+                         block_data[j]));
+          return;
+        end
+      prefixes_checked++;
+      return;
+    end
+    fail($sformatf("vis fabric cycle %0d: cut beat closes a block of channel %0d that is not listed", now,
+                   block_channel));
+  endfunction
+
   function automatic void cut_block(int now, int channel);
     cuts_seen++;
     if (vis_strict) begin
@@ -746,6 +769,8 @@ module bfc_tb;
       else if (channel != block_channel)
         fail($sformatf("vis fabric cycle %0d: cut beat channel %0d in a block of channel %0d", now, channel,
                        block_channel));
+      else
+        check_cut_prefix(now);
       block_open = 1'b0;
       lost_owed = 1'b1;
       cut_block(now, channel);
@@ -948,8 +973,9 @@ module bfc_tb;
 
     $display("case %s, %0d cycles: beam sets %0d of %0d (%0d optional missing, %0d split by rst_n)", case_name,
              cycle, beams_seen + splits_seen, beams.size(), optional_missing, splits_seen);
-    $display("vis blocks %0d of %0d (%0d skipped), cut beats %0d, beats held %0d cycles (%0d in rst_n)", blocks_seen,
-             vis_blocks_listed, blocks_skipped, cuts_seen, held_cycles, held_in_reset);
+    $display("vis blocks %0d of %0d (%0d skipped), cut beats %0d (%0d checked against their block)", blocks_seen,
+             vis_blocks_listed, blocks_skipped, cuts_seen, prefixes_checked);
+    $display("vis beats held %0d cycles (%0d in rst_n)", held_cycles, held_in_reset);
     if (errors == 0)
       $display("BENCH PASS");
     else

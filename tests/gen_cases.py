@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import os
 import random
 import shutil
@@ -425,8 +426,9 @@ def case_reset_compute():
 def case_reset_fabric():
     case = Case("reset_fabric", 103, [
         "fabric_rst_n alone: once with TREADY low on a presented beat, then TREADY high in the",
-        "first fabric cycle after release; once more with TREADY high in mid-block.",
-        "Beams must be unaffected."])
+        "first fabric cycle after release; once more with TREADY high in mid-block, and a",
+        "pulse of one fabric cycle in mid-block, after which nothing of the old block may",
+        "leave. Beams must be unaffected."])
     case.mode = "relaxed"
     rng = case.rng
     weights = random_weights(rng, banks=(0,))
@@ -446,11 +448,17 @@ def case_reset_fabric():
     start_2 = block_start(cycles[512 + 64 * 4 + 63][0])
     reset_2 = fabric_cycle(start_2 + 60)
     case.stimulus.fabric_resets.append((reset_2, 4))
+
+    # the shortest pulse, while requests of the block are still in flight
+    start_3 = block_start(cycles[512 + 64 * 6 + 63][0])
+    reset_3 = fabric_cycle(start_3 + 50)
+    case.stimulus.fabric_resets.append((reset_3, 1))
     result = case.run()
 
-    windows = [(start_1 + 30, start_1 + 70 + 20), (start_2 + 60, start_2 + 60 + 20)]
+    windows = [(start_1 + 30, start_1 + 70 + 20), (start_2 + 60, start_2 + 60 + 20),
+               (start_3 + 50, start_3 + 50 + 20)]
     complete = blocks_clear_of(result.blocks, windows)
-    require(len(result.blocks) == 11 and complete >= 7, f"reset_fabric blocks {complete}")
+    require(len(result.blocks) == 11 and complete >= 6, f"reset_fabric blocks {complete}")
     case.figures = [f"vis_blocks_min {complete}"]
     return case
 
@@ -515,7 +523,9 @@ def case_config():
         "Bank switch with writes to the inactive bank, a write to the old bank right after",
         "set 448, writes to the active bank for channels other than the one being fetched,",
         "two bank selects, unknown opcodes, junk in unnamed bits, tlast on configuration beats,",
-        "configuration beats back to back and beside sets, and a threshold that flags a tone."])
+        "configuration beats back to back and beside sets, and a threshold that flags a tone.",
+        "During the fetch of channel 4 in frame 2, writes to the retired bank fill every cycle",
+        "between sets, which come 6 cycles apart: the fetch must still deliver all 16 words."])
     rng = case.rng
     weights = random_weights(rng)
     case.write_bank(weights, 0)
@@ -576,6 +586,15 @@ def case_config():
             case.config((0x07 << 120), cycle=case.cycle + 1)
             case.config((0x13 << 120), cycle=case.cycle + 2)
 
+        # A write in every cycle between sets leaves the fetch of channel 4 only the set cycles.
+        # Sets come 6 cycles apart here, so the free cycles keep one phase modulo 2 and 3.
+        if 192 < n <= 257:
+            case.cycle += 6 - case.interval
+            for offset in range(1, 6):
+                word = model.config_weight(0, *next(retired), rng.getrandbits(64))
+                case.config(word, cycle=case.cycle - offset)
+
+    retired = itertools.cycle([(channel, tile, beam) for channel in range(8) for tile in range(4) for beam in range(4)])
     case.put_frame(frames[2], hook=frame2_hook)
     case.put_frame(frames[3], stop=140)
     result = case.run()
@@ -603,6 +622,13 @@ def case_config():
                 f"config beam frame {beam.frame} set {beam.n}")
         checked += 1
     require(checked == 2 * 512 + 140, "config beams")
+
+    # channel 4 during the write run: a word left out or fetched too late would show
+    during_run = [beam for beam in result.beams if beam.frame == 1 and beam.n // 64 == 4]
+    for tile in range(4):
+        for index in range(4):
+            require(weight_change_shows(during_run, tile, index, plan[2][4][tile][index], plan[2][3][tile][index]),
+                    f"config word {tile} {index} of channel 4 not seen")
     require(all(flag == (number == 15 and channel == 7)
                 for frame, number, channel, sub_block, flag in result.flag_log), "config flags")
     return case
@@ -610,14 +636,17 @@ def case_config():
 
 def case_flagging():
     case = Case("flagging", 106, [
-        "Kurtosis flags below L and above H, ratios exactly at L and at H (not flagged),",
-        "S1 = 0, invalid samples in re, im and both, flag patterns that change by frame,",
-        "and a sub-block flagged in frame 0 that carries one invalid sample in frame 2."])
+        "Kurtosis flags below L and above H, and ratios exactly at L and at H (not flagged),",
+        "where H is the exact ratio with the most bits set. S1 = 0, invalid samples in re,",
+        "im and both, flag patterns that change by frame, and a sub-block flagged in frame 0",
+        "that carries one invalid sample in frame 2."])
     rng = case.rng
     exact_low = exact_threshold_sums(650, 800)
     exact_high = exact_threshold_sums(5500, 6500)
     low, low_sums = first_feasible(sorted((item for item in exact_low if item[1] == 512), reverse=True))
-    high, high_sums = first_feasible(sorted(item for item in exact_high if item[1] == 512))
+    # a ratio exactly at H is flagged if any set bit of H is lost, so H has as many bits set as can be had
+    high, high_sums = first_feasible(sorted((item for item in exact_high if item[1] == 512),
+                                            key=lambda item: (-bin(item[0]).count("1"), item[0])))
     _, below_sums = first_feasible(item for item in exact_low if low - 120 < item[0] < low - 20)
     _, above_sums = first_feasible(item for item in exact_high if high + 50 < item[0] < high + 600)
     power_sums = {"low_exact": low_sums, "low_below": below_sums, "high_exact": high_sums,
