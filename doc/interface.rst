@@ -191,7 +191,9 @@ beat   ``tdata[15:0]``                    ``tdata[31:16]``                   tla
 ``m_axis_beam_tuser`` is high on beat 1 of the set for channel 0, sample 0 of a
 frame, and low otherwise. The output link restarts its set count there, so it
 recovers the read schedule after a restart or reset. Beat 1 and beat 2 are in
-consecutive cycles and ``tvalid`` is low between sets.
+consecutive cycles and ``tvalid`` is low between sets. While ``tvalid`` is low,
+``m_axis_beam_tdata`` holds the data of the last beat, or zero when no beat has
+left since the last compute reset.
 
 Beam latency
 ------------
@@ -299,7 +301,9 @@ Resets
 assert asynchronously and release through ``bfc_reset_sync``, two flops, so the
 logic leaves reset at the second rising edge at which the reset input is high.
 A beat at ``s_axis`` is taken from the third such edge on; beats before it are
-dropped. In test mode the resets are held inactive.
+dropped. In test mode the resets are held inactive. Each reset must stay low
+across at least two rising edges of its own clock. A shorter pulse may reset
+part of the domain only.
 
 =================================  ============================================================
 event                              outcome
