@@ -520,6 +520,8 @@ module bfc_tb;
     return $sformatf("valid=%0d data=%08h last=%0d user=%0d", valid, data, last, user);
   endfunction
 
+  logic [31:0] beam_idle_data = '0;
+
   function automatic void check_beams(int now);
     bit valid = m_axis_beam_tvalid;
     bit last = m_axis_beam_tlast;
@@ -570,6 +572,12 @@ module bfc_tb;
     end
 
     // stream rules
+    if (!rst_n)
+      beam_idle_data = '0;
+    else if (valid)
+      beam_idle_data = data;
+    else if (data !== beam_idle_data)
+      fail($sformatf("beam cycle %0d: idle tdata %08h, expected the last beat %08h", now, data, beam_idle_data));
     if (valid && !rst_n)
       fail($sformatf("beam cycle %0d: tvalid high in reset", now));
     if (valid && last && !(previous_valid && !previous_last))
