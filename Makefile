@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+OPENROAD := openroad -exit -no_init -threads 8
+YOSYS := yosys
+FLOW := flow/common.tcl flow/settings.tcl
+
+.PHONY: all tile top tile-views check-floorplan clean-tile clean-top FORCE
+.DEFAULT_GOAL := all
+
+all: tile top
+
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# STAGES
+# A stage reruns when the hash of its inputs changes, not when their dates do, because every checkout
+# lays the files anew. The stamp is rewritten only when its content differs, so make sees the change.
+#   $(1) level, $(2) stage name, $(3) output, $(4) command, $(5) inputs
+define stage
+build/$(1)/stamps/$(2): $(5) FORCE
+	@mkdir -p $$(@D) build/$(1)/logs
+	@sha256sum $(5) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/$(3): build/$(1)/stamps/$(2)
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); export LEVEL=$(1); ( $(4) ) > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
+	  echo "$(1): $(2) done in $$$$(( $$$$(date +%s) - start )) s" | tee build/$(1)/logs/$(2).time
+
+$(patsubst bfc_%,%,$(1))-$(2): build/$(1)/$(3)
+.PHONY: $(patsubst bfc_%,%,$(1))-$(2)
+endef
+
+# TILE
+TILE_SDC := constraints/bfc_tile.sdc
+TILE_VIEWS := build/bfc_tile/bfc_tile.lef \
+  build/bfc_tile/bfc_tile_slow.lib build/bfc_tile/bfc_tile_typ.lib build/bfc_tile/bfc_tile_fast.lib
+
+$(eval $(call stage,bfc_tile,synth,1_synth.v, \
+  RTL_FILES="$(call rtl_files,bfc_tile)" $(YOSYS) -c flow/synth.tcl, \
+  flow/synth.tcl designs/bfc_tile.json $(call rtl_files,bfc_tile)))
+$(eval $(call stage,bfc_tile,floorplan,2_1_floorplan.odb, $(OPENROAD) flow/floorplan.tcl, \
+  flow/floorplan.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/1_synth.v))
+$(eval $(call stage,bfc_tile,scan,2_2_scan.odb, $(OPENROAD) flow/scan.tcl, \
+  flow/scan.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/2_1_floorplan.odb))
+$(eval $(call stage,bfc_tile,pins,2_4_pins.odb, $(OPENROAD) flow/pins.tcl, \
+  flow/pins.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/2_2_scan.odb))
+$(eval $(call stage,bfc_tile,pdn,2_5_pdn.odb, $(OPENROAD) flow/pdn.tcl, \
+  flow/pdn.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/2_4_pins.odb))
+$(eval $(call stage,bfc_tile,global_place,3_1_global_place.odb, $(OPENROAD) flow/global_place.tcl, \
+  flow/global_place.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/2_5_pdn.odb))
+$(eval $(call stage,bfc_tile,place,3_place.odb, $(OPENROAD) flow/detail_place.tcl, \
+  flow/detail_place.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_1_global_place.odb))
+$(eval $(call stage,bfc_tile,report_place,reports/3_place_summary.txt, STAGE=3_place $(OPENROAD) flow/report.tcl, \
+  flow/report.tcl flow/image.py $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
+
+# Timing views, one corner a session, and the abstract, from the placed tile for now
+$(eval $(call stage,bfc_tile,views,bfc_tile_fast.lib, \
+  for corner in slow typ fast; do STAGE=3_place CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done, \
+  flow/abstract.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
+$(filter-out build/bfc_tile/bfc_tile_fast.lib,$(TILE_VIEWS)): build/bfc_tile/bfc_tile_fast.lib
+
+tile: build/bfc_tile/reports/3_place_summary.txt
+tile-views: $(TILE_VIEWS)
+
+# TOP
+TOP_SDC := constraints/bfc_top.sdc
+
+$(eval $(call stage,bfc_top,synth,1_synth.v, \
+  RTL_FILES="$(call rtl_files,bfc_top)" $(YOSYS) -c flow/synth.tcl, \
+  flow/synth.tcl designs/bfc_top.json $(call rtl_files,bfc_top)))
+$(eval $(call stage,bfc_top,floorplan,2_1_floorplan.odb, $(OPENROAD) flow/floorplan.tcl, \
+  flow/floorplan.tcl $(FLOW) $(TOP_SDC) build/bfc_top/1_synth.v $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,scan,2_2_scan.odb, $(OPENROAD) flow/scan.tcl, \
+  flow/scan.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_1_floorplan.odb))
+$(eval $(call stage,bfc_top,macros,2_3_macros.odb, $(OPENROAD) flow/macros.tcl, \
+  flow/macros.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_2_scan.odb))
+$(eval $(call stage,bfc_top,pins,2_4_pins.odb, $(OPENROAD) flow/pins.tcl, \
+  flow/pins.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_3_macros.odb))
+$(eval $(call stage,bfc_top,pdn,2_5_pdn.odb, $(OPENROAD) flow/pdn.tcl, \
+  flow/pdn.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_4_pins.odb))
+$(eval $(call stage,bfc_top,global_place,3_1_global_place.odb, $(OPENROAD) flow/global_place.tcl, \
+  flow/global_place.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_5_pdn.odb $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,place,3_place.odb, $(OPENROAD) flow/detail_place.tcl, \
+  flow/detail_place.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_1_global_place.odb $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,report_place,reports/3_place_summary.txt, STAGE=3_place $(OPENROAD) flow/report.tcl, \
+  flow/report.tcl flow/image.py $(FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
+
+top: build/bfc_top/reports/3_place_summary.txt
+
+# CHECKS
+check-floorplan: build/bfc_tile/3_place.odb build/bfc_top/3_place.odb
+	LEVEL=bfc_tile $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=bfc_top $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-tile:
+	rm -rf build/bfc_tile
+
+clean-top:
+	rm -rf build/bfc_top
+
+FORCE:
+
+# OWN CHECKS
+# Four-state reset simulation, reset pins of the flops that drive SRAM inputs, and scan chain flush
+.PHONY: check-reset-sim check-sram-reset check-scan-flush
+
+check-reset-sim: build/bfc_top/1_synth.v build/bfc_tile/1_synth.v
+	scripts/reset_sim.sh rtl
+	scripts/reset_sim.sh gate
+
+check-sram-reset: build/bfc_top/1_synth.v $(TILE_VIEWS)
+	LEVEL=bfc_top DESIGN=build/bfc_top/1_synth.v $(OPENROAD) scripts/sram_reset_query.tcl
+	if [ -f build/bfc_top/3_place.odb ]; then \
+	  LEVEL=bfc_top DESIGN=build/bfc_top/3_place.odb $(OPENROAD) scripts/sram_reset_query.tcl; fi
+
+check-scan-flush: build/bfc_tile/3_place.odb build/bfc_top/3_place.odb
+	scripts/scan_flush.sh bfc_tile
+	scripts/scan_flush.sh bfc_top
