@@ -36,26 +36,18 @@ module bfc_ingest (
   logic [7:0][63:0] macro_data;
   logic [7:0]       read_clk;
 
-  // One set word field {S2[18:0], S1[11:0], invalid} updated by one sample
+  // One set word field {S2[18:0], S1[11:0], invalid} updated by one sample's terms
   function automatic logic [31:0] accumulate(
     input logic [31:0] word,
-    input logic [7:0]  sample,
+    input logic [6:0]  power,
+    input logic [13:0] power_squared,
+    input logic        invalid,
     input logic        first_sample
   );
-    logic signed [3:0] re;
-    logic signed [3:0] im;
-    logic              invalid;
-    logic [6:0]        power;
-    logic [13:0]       power_squared;
-    logic [18:0]       base_s2;
-    logic [11:0]       base_s1;
-    logic              base_invalid;
+    logic [18:0] base_s2;
+    logic [11:0] base_s1;
+    logic        base_invalid;
 
-    re = sample[3:0];
-    im = sample[7:4];
-    invalid = (sample[3:0] == 4'b1000) | (sample[7:4] == 4'b1000);
-    power = invalid ? 7'd0 : 7'(re * re) + 7'(im * im);
-    power_squared = 14'(power * power);
     base_s2 = first_sample ? 19'd0 : word[31:13];
     base_s1 = first_sample ? 12'd0 : word[12:1];
     base_invalid = first_sample ? 1'b0 : word[0];
@@ -197,8 +189,32 @@ module bfc_ingest (
 
   for (genvar m = 0; m < 8; m++) begin : g_sram
     for (genvar half = 0; half < 2; half++) begin : g_input
-      assign write_data[m][32*half +: 32] = accumulate(read_data[m][32*half +: 32],
-                                                       set_word[16*m + 8*half +: 8], first);
+      logic [7:0]        sample;
+      logic signed [3:0] re;
+      logic signed [3:0] im;
+      logic              invalid;
+      logic [6:0]        power;
+      logic              invalid_q;
+      logic [6:0]        power_q;
+      logic [13:0]       power_squared_q;
+
+      assign sample = set_word[16*m + 8*half +: 8];
+      assign re = sample[3:0];
+      assign im = sample[7:4];
+      assign invalid = (sample[3:0] == 4'b1000) | (sample[7:4] == 4'b1000);
+      assign power = invalid ? 7'd0 : 7'(re * re) + 7'(im * im);
+
+      // SAMPLE TERMS
+      // set_word holds from edge a + 1, so the terms are registered at a + 2 and
+      // the write cycle keeps only the adds in front of the SRAM data pins.
+      always_ff @(posedge clk) begin
+        invalid_q <= invalid;
+        power_q <= power;
+        power_squared_q <= 14'(power * power);
+      end
+
+      assign write_data[m][32*half +: 32] = accumulate(read_data[m][32*half +: 32], power_q,
+                                                       power_squared_q, invalid_q, first);
     end
 
     // READ DATA REGISTER
