@@ -28,3 +28,59 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# PORT BUDGETS
+# Derived in the specification, section Tile port budgets
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "feed_*"
+input_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "weight_*"
+input_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "drain_valid"
+input_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "drain_index"
+input_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "pbeam_*"
+output_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "drain_data"
+output_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 1.82]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 1.82]

@@ -34,3 +34,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after floorplan and chains are stitched by location after placement"
+
+# Shift-mode budgets of the functional ports and func-mode scan budgets, which the locked limits leave open
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_beam_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "m_axis_vis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.82]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.82]
