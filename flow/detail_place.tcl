@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage 3_1_global_place
+load_stage 3_2_scan_chains
 routing_layers
 set_dont_use $dont_use_cells
 
@@ -54,4 +54,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers and ties join the supply nets too
+global_connect
 save_stage 3_place

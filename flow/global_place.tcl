@@ -15,4 +15,6 @@ set options [list -density $place_density]
 if {$timing_driven} { lappend options -timing_driven }
 global_placement {*}$options
 
+# Repair buffers and ties join the supply nets too
+global_connect
 save_stage 3_1_global_place
