@@ -47,5 +47,5 @@ gain.
      - -0.745
      - -0.744
    * - die (um)
-     - 2,694 x 2,073
+     - not recorded
      - 2,694 x 2,073
