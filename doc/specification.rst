@@ -506,17 +506,53 @@ band along the west edge and the gap beside the tiles. With the set split 64/64
 between a north and a south corner-turn pair and the kurtosis engines beside the
 ingest pairs, about 160 wires cross the largest SRAM.
 
-The sizes below are the plan's first estimate and are replaced by the figures of
-the first placed run.
+Sizes
+-----
 
-================================  ====================================================
-item                              first estimate
-================================  ====================================================
-tile cells                        16,500 (about 21.5 um2 a cell after scan)
-tile core at 58%                  about 0.61 mm2, 760 x 800 um
-top cells of its own              15,000
-die                               about 2,490 x 1,915 um (1.30:1)
-west field                        about 880 um wide (SRAMs are 784.48 um wide)
-SRAM column height                8 x 64.36 + 5 x 118.78 = 1,109 um
-spine height between tile rows    about 285 um
-================================  ====================================================
+The first synthesis came out well above the estimates, so the planned sizes
+were corrected from it. ``MAC_UNITS`` stays at 8, the smallest value that keeps
+the sample rate: the tile grows with more units, and most of its size is the 64
+beam multiplies, which do not depend on ``MAC_UNITS``. The figures are from runs
+tile-place-2 and top-place-2 (see the run records).
+
+==================================  ==============  ==========================================
+item                                first estimate  first synthesis and placement
+==================================  ==============  ==========================================
+tile cells (no buffers or ties)     16,500          23,672, 3,617 flops
+top cells of its own                15,000          27,041, 5,470 flops
+tile core                           760 x 800 um    872.16 x 873.18 um, 57.9% at the floorplan
+die                                 2,490 x 1,915   2,694.24 x 2,072.70 um (1.2999:1)
+west field                          about 880 um    879.84 um (SRAMs are 784.48 um wide)
+SRAM column height                  1,109 um        8 x 64.36 + 5 x 118.78 = 1,109 um
+spine height between tile rows      about 285 um    296.1 um
+plain channel between tile columns  40 um max       39.84 um
+==================================  ==============  ==========================================
+
+The die follows from the tile: the field width plus two tile widths, the channel
+and an east margin give the width, and the height is the width over 1.3. The
+rows of tiles sit at the north and south edges, and what is left between them is
+the spine.
+
+Tile port budgets
+-----------------
+
+Every data pin of the tile is registered at the pin, and the top's feed and
+return registers sit in the spine across from the pins, so a port path at either
+level is one register, a short wire and at most one buffer. Of the 7.27 ns
+cycle, 0.22 ns is setup uncertainty, which leaves 7.05 ns. The tile takes 1.5 ns
+of it: the placed tile needs 0.32 to 0.39 ns of setup at its data inputs and has
+0.44 to 0.49 ns clock to output (``pbeam_valid`` 0.98 ns). The top takes the
+other 5.55 ns: about 0.4 ns of spine-register clock to output, 0.3 ns for up to
+150 um of spine wire with one buffer, and up to 0.7 ns of skew between the
+levels, with the rest as margin. ``rst_n`` comes from the top's synchronizer over
+about 2 mm of buffered wire to four tiles, so it gets 3.5 ns outside.
+
+===============================================  ========================================
+tile port                                        budget, against the mean clock arrival
+===============================================  ========================================
+``feed_*``, ``weight_*``, ``drain_valid``,       input, max 5.55 ns, min 0
+``drain_index``
+``pbeam_*``, ``drain_data``                      output, max 5.55 ns, min 0
+``rst_n``                                        input, max 3.5 ns, min 0
+``scan_in``, ``scan_out``                        10 ns in shift, 1.82 ns in func
+===============================================  ========================================
