@@ -1,14 +1,16 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-OPENROAD := openroad -exit -no_init -threads 8
+THREADS ?= 8
+export THREADS
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 FLOW := flow/common.tcl flow/settings.tcl
 
-.PHONY: all tile top tile-views check-floorplan clean-tile clean-top FORCE
+.PHONY: all tile top tile-views views signoff check-floorplan clean-tile clean-top FORCE
 .DEFAULT_GOAL := all
 
-all: tile top
+all: tile-final top-final views
 
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -32,9 +34,15 @@ $(patsubst bfc_%,%,$(1))-$(2): build/$(1)/$(3)
 .PHONY: $(patsubst bfc_%,%,$(1))-$(2)
 endef
 
+# Liberty for each corner in a session of its own, then the SDC of each mode
+define write_views
+for corner in slow typ fast; do STAGE=6_final CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done; \
+  for mode in func shift; do STAGE=6_final MODE=$$$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; done
+endef
+
 # TILE
 TILE_SDC := constraints/bfc_tile.sdc
-TILE_VIEWS := build/bfc_tile/bfc_tile.lef \
+TILE_VIEWS := build/bfc_tile/bfc_tile.lef build/bfc_tile/reports/clock_slow.txt \
   build/bfc_tile/bfc_tile_slow.lib build/bfc_tile/bfc_tile_typ.lib build/bfc_tile/bfc_tile_fast.lib
 
 $(eval $(call stage,bfc_tile,synth,1_synth.v, \
@@ -50,15 +58,23 @@ $(eval $(call stage,bfc_tile,pdn,2_5_pdn.odb, $(OPENROAD) flow/pdn.tcl, \
   flow/pdn.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/2_4_pins.odb))
 $(eval $(call stage,bfc_tile,global_place,3_1_global_place.odb, $(OPENROAD) flow/global_place.tcl, \
   flow/global_place.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/2_5_pdn.odb))
+$(eval $(call stage,bfc_tile,scan_chains,3_2_scan_chains.odb, $(OPENROAD) flow/scan_chains.tcl, \
+  flow/scan_chains.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_1_global_place.odb))
 $(eval $(call stage,bfc_tile,place,3_place.odb, $(OPENROAD) flow/detail_place.tcl, \
-  flow/detail_place.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_1_global_place.odb))
+  flow/detail_place.tcl flow/repair.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_2_scan_chains.odb))
 $(eval $(call stage,bfc_tile,report_place,reports/3_place_summary.txt, STAGE=3_place $(OPENROAD) flow/report.tcl, \
   flow/report.tcl flow/image.py $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
 
-# Timing views, one corner a session, and the abstract, from the placed tile for now
-$(eval $(call stage,bfc_tile,views,bfc_tile_fast.lib, \
-  for corner in slow typ fast; do STAGE=3_place CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done, \
-  flow/abstract.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
+$(eval $(call stage,bfc_tile,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
+  flow/clock_tree.tcl flow/repair.tcl flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
+$(eval $(call stage,bfc_tile,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
+  flow/route.tcl flow/repair.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/4_cts.odb))
+$(eval $(call stage,bfc_tile,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/5_route.odb))
+
+# Timing views from the routed tile, one corner a session, with the abstract and the tile's own insertion
+$(eval $(call stage,bfc_tile,views,bfc_tile_fast.lib, $(call write_views,bfc_tile), \
+  flow/abstract.tcl flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/6_final.gds))
 $(filter-out build/bfc_tile/bfc_tile_fast.lib,$(TILE_VIEWS)): build/bfc_tile/bfc_tile_fast.lib
 
 tile: build/bfc_tile/reports/3_place_summary.txt
@@ -82,12 +98,56 @@ $(eval $(call stage,bfc_top,pdn,2_5_pdn.odb, $(OPENROAD) flow/pdn.tcl, \
   flow/pdn.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_4_pins.odb))
 $(eval $(call stage,bfc_top,global_place,3_1_global_place.odb, $(OPENROAD) flow/global_place.tcl, \
   flow/global_place.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_5_pdn.odb $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,scan_chains,3_2_scan_chains.odb, $(OPENROAD) flow/scan_chains.tcl, \
+  flow/scan_chains.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_1_global_place.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,place,3_place.odb, $(OPENROAD) flow/detail_place.tcl, \
-  flow/detail_place.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_1_global_place.odb $(TILE_VIEWS)))
+  flow/detail_place.tcl flow/repair.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_2_scan_chains.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,report_place,reports/3_place_summary.txt, STAGE=3_place $(OPENROAD) flow/report.tcl, \
   flow/report.tcl flow/image.py $(FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
 
+$(eval $(call stage,bfc_top,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
+  flow/clock_tree.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
+  flow/route.tcl flow/repair.tcl $(FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
+  $(TILE_VIEWS) build/bfc_tile/6_final.gds))
+$(eval $(call stage,bfc_top,views,bfc_top_fast.lib, $(call write_views,bfc_top), \
+  flow/abstract.tcl flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
+
 top: build/bfc_top/reports/3_place_summary.txt
+
+# HAND-OFF
+# GDS, abstract, Liberty and parasitics for each corner, netlists and the SDC of each mode, for both levels
+HANDOFF_CORNERS := slow typ fast
+
+views: build/bfc_tile/bfc_tile_fast.lib build/bfc_top/bfc_top_fast.lib
+	@for level in bfc_tile bfc_top; do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/6_final.gds build/handoff/$$level/$$level.gds; \
+	  cp build/$$level/$$level.lef build/handoff/$$level/$$level.lef; \
+	  cp build/$$level/6_final.v build/handoff/$$level/$$level.v; \
+	  cp build/$$level/6_final_power.v build/handoff/$$level/$${level}_power.v; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp build/$$level/$${level}_$$corner.lib build/$$level/6_final_$$corner.spef build/handoff/$$level/ || exit 1; \
+	  done; \
+	  cp build/$$level/$${level}_func.sdc build/$$level/$${level}_shift.sdc build/handoff/$$level/; \
+	done
+	@ls -l build/handoff/*
+
+# SIGN-OFF
+# A clean rebuild of both levels, the sign-off of each and the project's own checks. Every step runs, and
+# the target fails if any of them failed.
+CHECKS = $(shell $(MAKE) -pRrq -f Makefile : 2>/dev/null | sed -n 's/^\(check-[a-z-]*\):.*/\1/p' | sort -u)
+
+signoff:
+	rm -rf build/bfc_tile build/bfc_top build/handoff
+	$(MAKE) tile-final top-final views
+	@status=0; \
+	  signoff run signoff/bfc_tile.toml || status=1; \
+	  signoff run signoff/bfc_top.toml || status=1; \
+	  for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
+	  exit $$status
 
 # CHECKS
 check-floorplan: build/bfc_tile/3_place.odb build/bfc_top/3_place.odb
@@ -118,3 +178,6 @@ check-sram-reset: build/bfc_top/1_synth.v $(TILE_VIEWS)
 check-scan-flush: build/bfc_tile/3_place.odb build/bfc_top/3_place.odb
 	scripts/scan_flush.sh bfc_tile
 	scripts/scan_flush.sh bfc_top
+
+include ci.mk
+include scripts/checks.mk

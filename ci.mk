@@ -1,8 +1,9 @@
 # CONTINUOUS INTEGRATION
 # The checks of every landing, in about 20 minutes: the model's self-test, the bench,
-# coverage and mutants at the top, the tile's bench, the interval-3 simulation, both
-# levels through placement with the placement gate and floorplan check, and the
-# early sign-off run of each level.
+# coverage and mutants at the top, the tile's bench, the interval-3 simulation, the
+# tile (the partition) through placement with the placement gate and the floorplan
+# check, the top's synthesis with the SRAM-pin reset query and the four-state reset
+# simulation, and the early sign-off run of each level.
 CI_SIGNOFF := signoff run -j 8
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -15,10 +16,12 @@ ci-function:
 	$(CI_SIGNOFF) signoff/bfc_tile.toml --only lock,design,bench --out build/signoff/ci_tile
 	tests/run_interval3.sh
 
-ci-flow: build/bfc_tile/3_place.odb build/bfc_top/3_place.odb
+ci-flow: build/bfc_tile/3_place.odb build/bfc_top/1_synth.v
 	LEVEL=bfc_tile STAGE=3_1_global_place $(OPENROAD) scripts/check_placed.tcl
-	LEVEL=bfc_top STAGE=3_1_global_place $(OPENROAD) scripts/check_placed.tcl
-	$(MAKE) check-floorplan
+	LEVEL=bfc_tile $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=bfc_top DESIGN=build/bfc_top/1_synth.v $(OPENROAD) scripts/sram_reset_query.tcl
+	scripts/reset_sim.sh rtl
+	scripts/reset_sim.sh gate
 
 ci-early: ci-flow
 	$(CI_SIGNOFF) signoff/bfc_tile.toml --early build/bfc_tile/3_place.odb --out build/signoff/ci_tile_early

@@ -1,6 +1,8 @@
 set level $::env(LEVEL)
 set build build/$level
-set_thread_count 8
+set threads 8
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
+set_thread_count $threads
 
 # KIT
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -14,6 +16,7 @@ set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C   ;# the SRAM views stop at -55 C, not -40 C
 set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set tile_views build/bfc_tile
 
 source flow/settings.tcl

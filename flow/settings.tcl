@@ -38,9 +38,33 @@ set top_pin_offset 13.6
 set place_density 0.70
 set timing_driven 1
 
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 150
+set clock_buffer_distance 200             ;# at 300 a gated root drove 16 buffers
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+set top_clock_insertion 4.75         ;# mean at the top's flops, slow corner
+set sram_clock_lead 0.30
+set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
+set clock_trunk_spacing 250.0
+
+# REPAIR AFTER THE TREE
+set setup_margin 0.05
+set hold_margin 0.05
+
 # ROUTING
 if {$level eq "bfc_tile"} {
   set signal_layers Metal2-Metal4
+  set layer_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.2}
 } else {
   set signal_layers Metal2-Metal5
+  set layer_adjustments {Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.1}   ;# the field channels need Metal2 and Metal4
 }
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -84,3 +84,9 @@ input_ns = [0.0, 1.82]
 name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 1.82]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's reset arrives already synchronized by the top, which holds it inactive in test mode, so the pin has no load here; it stays for the scan interface that all levels share"

@@ -1,0 +1,352 @@
+# TOP TREE
+# clock_tree_synthesis builds the register tree with the SRAMs and tiles taken off the clock. A delay line
+# at the clock pin then brings the flops to the insertion target. A trunk from a tap of that line runs east
+# along the spine to the tile clock pins, early by the tile's own insertion, and each SRAM clock pin hangs
+# on the register tree where the clock arrives ahead of the flops around it.
+set clock_net [[$block findBTerm clk] getNet]
+set tiles [macro_insts bfc_tile]
+set srams [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13_1P_256x64_*]]
+set plan [top_plan]
+set spine_middle [expr {([dict get $plan spine_bottom] + [dict get $plan spine_top]) / 2}]
+
+proc clock_pin {inst} {
+  set iterm [$inst findITerm A_CLK]
+  if {$iterm eq "NULL"} { set iterm [$inst findITerm clk] }
+  return $iterm
+}
+
+proc center_um {object} {
+  set box [$object getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Slow-corner arrival of the rising clock at a pin, in ns
+proc arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} { error "no clock reaches [$iterm getName]" }
+  expr {[dict get $times clk slow] * 1e9}
+}
+
+proc mean_arrival {iterms} {
+  set times [lmap iterm $iterms { arrival $iterm }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+proc add_cell {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+# A new cell between a net and all of its loads
+proc insert_before_loads {net master name x y} {
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $output
+  }
+  add_cell $master $name $x $y $net $output
+}
+
+# One stage between a pin and its net, sized to the delay that is missing. Stages go in front of buffers
+# only, so that no clock pin sees a delay cell's slow edge.
+proc delay_pin {iterm gap name x y} {
+  if {$gap > 0.45} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.2} {
+    set master sg13g2_dlygate4sd1_1
+  } else {
+    set master sg13g2_buf_4
+  }
+  set net [$iterm getNet]
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  $iterm disconnect
+  add_cell $master $name $x $y $net $output
+  $iterm connect $output
+}
+
+# A buffer from a tap net to a pin, or, where the pin has one already, that buffer moved to the tap
+proc tap_pin {iterm net name x y} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clk_tap_* [[$driver getInst] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $net
+    return
+  }
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  $iterm disconnect
+  add_cell sg13g2_buf_4 $name $x $y $net $output
+  $iterm connect $output
+}
+
+# Buffers of the register tree below a net, not behind a clock gate
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      lappend found $inst
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  return $found
+}
+
+# Register tree buffers with a free load, as {instance arrival x y}
+proc tap_list {root} {
+  global clock_cluster_size
+  set taps {}
+  foreach inst [tree_buffers $root] {
+    if {[string match clk_* [$inst getName]]} continue
+    if {[llength [[[$inst findITerm X] getNet] getITerms]] > $clock_cluster_size} continue
+    lappend taps [list $inst [arrival [$inst findITerm X]] {*}[center_um $inst]]
+  }
+  return $taps
+}
+
+# The tap whose output, one buffer and its wire later, comes closest to the wanted arrival at a pin at x, y
+proc best_tap {taps x y wanted} {
+  global sram_clock_reach
+  set best ""
+  foreach tap $taps {
+    lassign $tap inst time tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) > $sram_clock_reach} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set miss [expr {abs($time + 0.12 + 0.25e-3 * $distance - $wanted)}]
+    if {$best eq "" || $miss < [lindex $best 1]} { set best [list $inst $miss $time] }
+  }
+  return $best
+}
+
+# The clock gate above a flop, or "" for a flop on the free tree
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+}
+
+# MACROS OFF THE CLOCK
+foreach inst [concat $tiles $srams] { [clock_pin $inst] disconnect }
+
+# REGISTER TREE
+clock_tree_synthesis {*}$tree_options
+set_propagated_clock [all_clocks]
+update_arrivals
+set compute_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {![catch { arrival $iterm }]} { lappend compute_flops $iterm }
+}
+puts [format "Register tree: %d flops, mean arrival %.3f ns" [llength $compute_flops] [mean_arrival $compute_flops]]
+
+# GATED BRANCHES
+# The tree builder balances the branches behind clock gates only coarsely. A late branch moves its gate to
+# an earlier tap of the free tree, and an early one gets a delay stage in front of its gate.
+set groups {}
+set gate_index 0
+foreach iterm $compute_flops { dict lappend groups [gate_of $iterm] $iterm }
+for {set round 0} {$round < 3} {incr round} {
+  set target [mean_arrival $compute_flops]
+  set taps [tap_list $clock_net]
+  set moved 0
+  dict for {gate flops} $groups {
+    if {$gate eq ""} continue
+    incr gate_index
+    set offset [expr {[mean_arrival $flops] - $target}]
+    set pin [$gate findITerm CLK]
+    lassign [center_um $gate] x y
+    if {$offset > 0.08} {
+      set now [arrival $pin]
+      set best [best_tap $taps $x $y [expr {$now - $offset}]]
+      if {$best eq "" || [lindex $best 2] + 0.15 > $now - 0.04} continue
+      tap_pin $pin [[[lindex $best 0] findITerm X] getNet] clk_tap_$gate_index [expr {$x - 4}] $y
+      incr moved
+    } elseif {$offset < -0.08} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clk_tap_* [[$driver getInst] getName]]} {
+        tap_pin $pin [$pin getNet] clk_tap_$gate_index [expr {$x - 4}] $y
+        set driver [[$pin getNet] getFirstOutput]
+      }
+      delay_pin [[$driver getInst] findITerm A] [expr {-$offset}] clk_gate_delay_$gate_index [expr {$x - 8}] $y
+      incr moved
+    }
+  }
+  update_arrivals
+  puts [format "Gated branches, round %d: %d gates moved or delayed, flops %.3f to %.3f ns" $round $moved \
+    [tcl::mathfunc::min {*}[lmap iterm $compute_flops { arrival $iterm }]] \
+    [tcl::mathfunc::max {*}[lmap iterm $compute_flops { arrival $iterm }]]]
+  if {!$moved} break
+}
+
+# SRAM TAPS
+# Each SRAM takes the tap of the free tree that brings its clock pin closest to the flops around it less
+# the lead, through a buffer outside its halo.
+set taps [tap_list $clock_net]
+set mean_before [mean_arrival $compute_flops]
+set flop_points [lmap iterm $compute_flops { list $iterm {*}[center_um $iterm] }]
+set sram_targets {}
+foreach sram $srams index [lsearch -all $srams *] {
+  set pin [clock_pin $sram]
+  lassign [center_um $pin] sram_x sram_y
+  set near {}
+  foreach point $flop_points {
+    lassign $point iterm x y
+    if {abs($x - $sram_x) + abs($y - $sram_y) < $sram_clock_reach} { lappend near $iterm }
+  }
+  set local [expr {[llength $near] >= 8 ? [mean_arrival $near] : [mean_arrival $compute_flops]}]
+  set target [expr {$local - $sram_clock_lead}]
+  set best [best_tap $taps $sram_x $sram_y $target]
+  if {$best eq ""} { error "no tap of the register tree within $sram_clock_reach um of [$sram getName]" }
+  set box [$sram getBBox]
+  set outward [expr {$sram_y < [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? -12.0 : 12.0}]
+  set name clk_sram_$index
+  set output [odb::dbNet_create $block $name]
+  add_cell sg13g2_buf_8 $name $sram_x [expr {$sram_y + $outward}] [[[lindex $best 0] findITerm X] getNet] $output
+  $pin connect $output
+  dict set sram_targets $sram [list $target $local $sram_x [expr {$sram_y + 2 * $outward}] $index]
+}
+for {set round 0} {$round < 3} {incr round} {
+  update_arrivals
+  set delayed 0
+  dict for {sram values} $sram_targets {
+    lassign $values target local x y index
+    set gap [expr {$target - [arrival [clock_pin $sram]]}]
+    if {$gap > 0.08} {
+      set buffer [[[clock_pin $sram] getNet] getFirstOutput]
+      delay_pin [[$buffer getInst] findITerm A] $gap clk_sram_delay_${round}_$index $x $y
+      incr delayed
+    }
+  }
+  if {!$delayed} break
+}
+
+# DELAY LINE
+# Stages go in at the clock pin, each new one between the pin and the last, until the flops' mean arrival
+# reaches the target: long stages first, then shorter ones to trim.
+lassign [center_um [$block findBTerm clk]] pin_x pin_y
+set stages {}
+foreach {master threshold} {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_4 0.08} {
+  while {$top_clock_insertion - [mean_arrival $compute_flops] > $threshold} {
+    set index [expr {[llength $stages] + 1}]
+    lappend stages [insert_before_loads $clock_net $master clk_delay_$index [expr {$pin_x + 20 + 5 * $index}] $pin_y]
+    update_arrivals
+  }
+}
+set flop_mean [mean_arrival $compute_flops]
+puts [format "Delay line: %d stages, mean flop arrival %.3f ns" [llength $stages] $flop_mean]
+
+# TILE TRUNK
+# A small buffer at the delay line feeds buf_16 stages every $clock_trunk_spacing um along the middle of the
+# spine, a branch at each tile column and one buffer beside each tile clock pin, outside the tile's halo.
+set tile_report [open $tile_views/reports/clock_slow.txt]
+set tile_insertion ""
+foreach line [split [read $tile_report] "\n"] {
+  if {[lindex $line 0] eq "clk" && [lindex $line 1] eq "slow" && [lindex $line 2] eq "flop"} { set tile_insertion [lindex $line 5] }
+}
+close $tile_report
+if {$tile_insertion eq ""} { error "no slow flop insertion in $tile_views/reports/clock_slow.txt" }
+set tile_target [expr {$flop_mean - $tile_insertion}]
+puts [format "Tile pins: target %.3f ns for a tile insertion of %.3f ns" $tile_target $tile_insertion]
+
+set columns {}
+foreach tile $tiles {
+  lassign [center_um [clock_pin $tile]] x y
+  dict lappend columns [expr {round($x)}] $tile
+}
+set net [odb::dbNet_create $block clk_trunk_start]
+set start [add_cell sg13g2_buf_4 clk_trunk_start [expr {$pin_x + 25}] [expr {$pin_y + 5}] $clock_net $net]
+set x [expr {$pin_x + 60}]
+set trunk {}
+set tile_buffers {}
+foreach column [lsort -integer [dict keys $columns]] {
+  while {$x + $clock_trunk_spacing < $column} {
+    set x [expr {$x + $clock_trunk_spacing}]
+    set name clk_trunk_[llength $trunk]
+    set output [odb::dbNet_create $block $name]
+    lappend trunk [add_cell sg13g2_buf_16 $name $x $spine_middle $net $output]
+    set net $output
+  }
+  set name clk_trunk_[llength $trunk]
+  set branch [odb::dbNet_create $block $name]
+  lappend trunk [add_cell sg13g2_buf_16 $name $column $spine_middle $net $branch]
+  set net $branch
+  set x $column
+  foreach tile [dict get $columns $column] {
+    lassign [center_um [clock_pin $tile]] pin_tile_x pin_tile_y
+    set inward [expr {$pin_tile_y > $spine_middle ? -15.0 : 15.0}]
+    set name clk_[$tile getName]
+    set output [odb::dbNet_create $block $name]
+    dict set tile_buffers $tile [add_cell sg13g2_buf_8 $name $pin_tile_x [expr {$pin_tile_y + $inward}] $branch $output]
+    [clock_pin $tile] connect $output
+  }
+}
+update_arrivals
+
+# The trunk starts from the latest tap of the delay line that lets every tile pin reach its target.
+set first [$start findITerm A]
+set trunk_delay [expr {[tcl::mathfunc::max {*}[lmap tile $tiles { arrival [clock_pin $tile] }]] - [arrival $first]}]
+set tap $clock_net
+foreach stage [lreverse $stages] {
+  set output [$stage findITerm X]
+  if {[arrival $output] + $trunk_delay > $tile_target} break
+  set tap [$output getNet]
+}
+$first disconnect
+$first connect $tap
+update_arrivals
+
+# A tap's slew changes the trunk's delay, so the trunk steps back along the line while its latest pin is late.
+set earlier [list $clock_net {*}[lmap stage [lreverse $stages] { [$stage findITerm X] getNet }]]
+set position [lsearch $earlier $tap]
+while {$position > 0 && [tcl::mathfunc::max {*}[lmap tile $tiles { arrival [clock_pin $tile] }]] > $tile_target + 0.06} {
+  incr position -1
+  set tap [lindex $earlier $position]
+  $first disconnect
+  $first connect $tap
+  update_arrivals
+}
+puts [format "Trunk: %d buffers, %.3f ns from its tap %s" [llength $trunk] $trunk_delay [$tap getName]]
+for {set round 0} {$round < 4} {incr round} {
+  update_arrivals
+  set delayed 0
+  dict for {tile buffer} $tile_buffers {
+    set gap [expr {$tile_target - [arrival [clock_pin $tile]]}]
+    if {$gap > 0.06} {
+      lassign [center_um $buffer] x y
+      delay_pin [$buffer findITerm A] $gap clk_tile_delay_${round}_[$tile getName] [expr {$x - 6}] $y
+      incr delayed
+    }
+  }
+  if {!$delayed} break
+}
+update_arrivals
+foreach tile $tiles { puts [format "Tile %s: clock pin at %.3f ns" [$tile getName] [arrival [clock_pin $tile]]] }
+dict for {sram values} $sram_targets {
+  lassign $values target local
+  puts [format "SRAM %s: flops around it at %.3f ns, clock pin at %.3f ns" [$sram getName] \
+    [expr {$local + $flop_mean - $mean_before}] [arrival [clock_pin $sram]]]
+}
