@@ -43,7 +43,10 @@ review are listed as S1 to S4.
        kurtosis engines beside the ingest pairs so only flags cross, every field
        channel budgeted from a written wire count at 60% or less.
      - Global route of the top floorplan with overflow in the band and gap, and a
-       count of nets crossing each SRAM's height.
+       count of nets crossing each SRAM's height. Run top-route-1 fails it: with no
+       overflow, the gap is at 90 to 95% and the band at up to 83% beside the north
+       corner-turn and weight SRAMs, with about 311 nets crossing the north
+       corner-turn SRAM. Open.
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.
@@ -132,10 +135,12 @@ review are listed as S1 to S4.
      - Insertion has no lower bound: a tree at 3.0 to 3.7 ns passes insertion and
        skew, yet a neighbor built to 5.1 ns takes the new beam beat (hold).
      - serious
-     - Open: the insertion target is a maximum in the specification's limits. The
-       flat clock script reports both ends against a 4.4 to 5.1 ns window for the
-       port registers.
-     - Flat insertion and skew script after the clock tree (not yet run).
+     - The top's clock tree aims the port registers at 4.4 to 5.1 ns at the slow
+       corner, and the flat clock script checks both ends of that window as well
+       as the specification's maximum.
+     - Flat insertion script after routing (not yet run). Run top-cts-1 estimates
+       4.36 to 5.00 ns flat from the two levels' reports, with the port registers
+       inside the window.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.

@@ -61,3 +61,43 @@ A record of each run is beside this file.
      - not routed
      - not run
      - 636,472
+   * - `tile-route-1 <tile-route-1.rst>`_
+     - 0ba6c10
+     - tile
+     - GDS
+     - -0.839
+     - -63.4
+     - +0.020 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `tile-route-2 <tile-route-1.rst>`_
+     - 0ba6c10
+     - tile
+     - GDS, sign-off
+     - -0.433
+     - -3.51
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 539,993
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - 0ba6c10
+     - top
+     - clock tree
+     - +0.004
+     - 0
+     - -0.090
+     - not routed
+     - not run
+     - not recorded
+   * - `top-route-1 <top-cts-1.rst>`_
+     - 0ba6c10
+     - top
+     - global route, stopped
+     - -8.163, -1.19 after repair
+     - -527
+     - -1.216
+     - 2,690, then 0 with lower adjustments
+     - not run
+     - not recorded
