@@ -17,7 +17,7 @@ ci-function:
 	tests/run_interval3.sh
 
 ci-flow: build/bfc_tile/3_place.odb build/bfc_top/1_synth.v
-	LEVEL=bfc_tile STAGE=3_1_global_place $(OPENROAD) scripts/check_placed.tcl
+	LEVEL=bfc_tile STAGE=3_place $(OPENROAD) scripts/check_placed.tcl
 	LEVEL=bfc_tile $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=bfc_top DESIGN=build/bfc_top/1_synth.v $(OPENROAD) scripts/sram_reset_query.tcl
 	scripts/reset_sim.sh rtl

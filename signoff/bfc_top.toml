@@ -2,9 +2,12 @@ include = "signoff/bfc_top.limits.toml"
 design = "designs/bfc_top.json"
 patience = 4
 
+[vars]
+stage = "6_final"                  # -D stage=4_cts judges an earlier database where no layout is needed
+
 [files]
 synth = "build/bfc_top/1_synth.v"
-odb = "build/bfc_top/6_final.odb"
+odb = "build/bfc_top/$stage.odb"
 gds = "build/bfc_top/6_final.gds"
 
 [[mode]]
@@ -62,3 +65,36 @@ input_ns = [0.0, 1.82]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.82]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vis_fifo.write_gray*"]
+reason = "FIFO write pointer, Gray coded, into fabric_clk through two-flop bfc_sync instances"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vis_fifo.read_gray*", "u_vis_fifo.read_bin*"]
+reason = "FIFO read pointer, Gray coded, into clk through two-flop bfc_sync instances; synthesis merges the Gray pointer's top bit with the binary count's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vis_fifo.fifo_ready"]
+reason = "the write side's reset status, which the read side waits for after a fabric reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_vis_fifo.g_word*"]
+reason = "FIFO words, written on clk and read into the fabric output register only under the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset is released through bfc_reset_sync in every domain it clears; the fabric reset also clears the FIFO's write side through its own synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_rst_sync.sync"]
+modes = ["func"]
+reason = "the synchronized fabric reset clears the FIFO's write side through a second reset synchronizer on clk, so a compute reset never moves the write pointer"
