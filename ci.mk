@@ -2,8 +2,9 @@
 # The checks of every landing, in about 20 minutes: the model's self-test, the bench,
 # coverage and mutants at the top, the tile's bench, the interval-3 simulation, the
 # tile (the partition) through placement with the placement gate and the floorplan
-# check, the top's synthesis with the SRAM-pin reset query and the four-state reset
-# simulation, and the early sign-off run of each level.
+# check, the top's synthesis with the four-state reset simulation, and the early
+# sign-off run of each level. The SRAM-pin reset query needs the tile's abstract,
+# which only the routed tile gives, so it runs in make signoff.
 CI_SIGNOFF := signoff run -j 8
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -19,7 +20,6 @@ ci-function:
 ci-flow: build/bfc_tile/3_place.odb build/bfc_top/1_synth.v
 	LEVEL=bfc_tile STAGE=3_place $(OPENROAD) scripts/check_placed.tcl
 	LEVEL=bfc_tile $(OPENROAD) scripts/check_floorplan.tcl
-	LEVEL=bfc_top DESIGN=build/bfc_top/1_synth.v $(OPENROAD) scripts/sram_reset_query.tcl
 	scripts/reset_sim.sh rtl
 	scripts/reset_sim.sh gate
 

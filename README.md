@@ -104,7 +104,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 on the top and `--only lock,design,bench` on the tile, the simulation at
 `MAC_UNITS` = 10, the tile through placement with the placement gate
 (`scripts/check_placed.tcl`) and the floorplan check, the top's synthesis with
-the SRAM-pin reset query and the four-state reset simulation, and
+the four-state reset simulation, and
 `signoff run --early` on the placed tile and the synthesized top.
 
 `make` builds both levels to GDS and writes the hand-off views; `make signoff` rebuilds every level from a clean
