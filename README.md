@@ -64,7 +64,14 @@ Open, each with its figure in `signoff/pending` where a sign-off run found it:
   on final data.
 - Synthesis merges the four per-tile feed registers into one set, so the spine
   does not yet hold a register across from each tile's pins.
+- The top's clock-tree stage names some buffers like their nets (`clk_delay_1`),
+  so a netlist written from that database is refused by Yosys and Icarus. The
+  crossings check was therefore run on the placed top, where it passes.
 - `make signoff` has not run end to end after the last flow changes.
+- The tile's own sign-off run draws its own mutants, and three of them survive
+  (96, 99 and 110 in `rtl/bfc_tile_beam.sv` and `rtl/bfc_tile.sv`: a gate enable
+  stuck at 1 and two flops that lose their reset). They have not been analysed
+  yet.
 - RTL freeze is not declared.
 - Three mutants survive. Mutant 14 (the weight fetch starting a cycle early)
   shows only where the interface calls the order free; mutant 15 (a flag-store
