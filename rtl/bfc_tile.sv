@@ -303,7 +303,7 @@ module bfc_tile #(
     .weight_index (weight_index_q),
     .sample       (beam_sample),
     .sample_valid (feed_valid_q),
-    .sample_first (feed_first_q),
+    .activate     (feed_valid & feed_first),
     .pbeam_data   (pbeam_data),
     .pbeam_valid  (pbeam_valid)
   );
@@ -311,5 +311,9 @@ module bfc_tile #(
   // ASSERTIONS
   // Samples closer than SLOTS cycles would overlap the slot schedule
   sample_interval : assert property (@(posedge clk) !(feed_valid_q && |phase[SLOTS-2:0]));
+
+  // A weight word on the pins one cycle before the first sample of a channel
+  // would reach the pending set after the active set has copied it
+  weight_margin : assert property (@(posedge clk) disable iff (!rst_n) !(feed_valid && feed_first && weight_valid_q));
 
 endmodule

@@ -8,7 +8,7 @@ module bfc_tile_beam (
   input  logic [1:0]   weight_index,
   input  logic [31:0]  sample,          // own slots 0 to 3 without flags
   input  logic         sample_valid,
-  input  logic         sample_first,
+  input  logic         activate,        // first sample of a channel at the pins
   output logic [111:0] pbeam_data,
   output logic         pbeam_valid
 );
@@ -35,14 +35,16 @@ module bfc_tile_beam (
   end
 
   // ACTIVE WEIGHTS
-  // The sample with feed_first already uses the pending set, so the products
-  // read it directly in that cycle while the active set copies it at the edge.
+  // The active set copies the pending set at the edge that takes the first
+  // sample into the input register, so that sample's products already read it
+  // and no select sits in the product cycle. A weight word must therefore be
+  // written to the pending set before that edge.
   logic [63:0] active [4];
   logic        activate_clk;
 
   bfc_clock_gate u_activate_gate (
     .clk         (clk),
-    .enable      (sample_valid & sample_first),
+    .enable      (activate),
     .test_enable (scan_en),
     .gated_clk   (activate_clk)
   );
@@ -51,10 +53,10 @@ module bfc_tile_beam (
     active <= pending;
   end
 
-  // HALF SUMS
+  // PRODUCT TERMS
   // Each 8-bit by 4-bit product is formed as two radix-4 Booth rows, and the
-  // rows of two inputs are summed before the register. A negated row is the
-  // one's complement plus a correction bit; subtracted rows use the identity
+  // complex product of each input is registered. A negated row is the one's
+  // complement plus a correction bit; subtracted rows use the identity
   // -(r + n) = ~r + ~n.
   function automatic logic [10:0] booth_row(input logic [7:0] w, input logic [2:0] bits);
     logic       one;
@@ -68,15 +70,15 @@ module bfc_tile_beam (
     return {neg, neg ? ~magnitude : magnitude};
   endfunction
 
-  logic               half_clk;
-  logic signed [12:0] half_re [4][2];
-  logic signed [12:0] half_im [4][2];
+  logic               term_clk;
+  logic signed [12:0] term_re [4][4];
+  logic signed [12:0] term_im [4][4];
 
-  bfc_clock_gate u_half_gate (
+  bfc_clock_gate u_term_gate (
     .clk         (clk),
     .enable      (sample_valid),
     .test_enable (scan_en),
-    .gated_clk   (half_clk)
+    .gated_clk   (term_clk)
   );
 
   for (genvar b = 0; b < 4; b++) begin : g_beam
@@ -98,7 +100,7 @@ module bfc_tile_beam (
       logic [10:0] ir_low;
       logic [10:0] ir_high;
 
-      assign weight = sample_first ? pending[b][16*j +: 16] : active[b][16*j +: 16];
+      assign weight = active[b][16*j +: 16];
       assign w_re = weight[7:0];
       assign w_im = weight[15:8];
       assign x_re = sample[8*j +: 4];
@@ -124,12 +126,10 @@ module bfc_tile_beam (
                        + 13'({ri_high[10], 1'b0, ri_low[10]})
                        + 13'(signed'(ir_low[9:0])) + 13'(signed'({ir_high[9:0], 2'b00}))
                        + 13'({ir_high[10], 1'b0, ir_low[10]});
-    end
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      always_ff @(posedge half_clk) begin
-        half_re[b][h] <= row_re[2*h] + row_re[2*h+1];
-        half_im[b][h] <= row_im[2*h] + row_im[2*h+1];
+      always_ff @(posedge term_clk) begin
+        term_re[b][j] <= row_re[j];
+        term_im[b][j] <= row_im[j];
       end
     end
   end
@@ -161,8 +161,8 @@ module bfc_tile_beam (
     logic signed [13:0] sum_re;
     logic signed [13:0] sum_im;
 
-    assign sum_re = 14'(half_re[b][0]) + 14'(half_re[b][1]);
-    assign sum_im = 14'(half_im[b][0]) + 14'(half_im[b][1]);
+    assign sum_re = 14'(term_re[b][0]) + 14'(term_re[b][1]) + 14'(term_re[b][2]) + 14'(term_re[b][3]);
+    assign sum_im = 14'(term_im[b][0]) + 14'(term_im[b][1]) + 14'(term_im[b][2]) + 14'(term_im[b][3]);
     assign beam_next[b] = {sum_im, sum_re};
   end
 
