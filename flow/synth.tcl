@@ -24,6 +24,10 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
+# A register whose wire carries the keep attribute stays a register of its own, so that copies of one
+# value for different destinations are not merged.
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff,\$dffe,\$adffe\[Q\] t:\$*dff* %i
+
 # GENERIC SYNTHESIS
 # Carry chains map to Kogge-Stone prefix trees instead of ripple carry.
 set adders [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -16,8 +16,9 @@ module bfc_feed (
   output logic [107:0] feed_data_1,
   output logic [107:0] feed_data_2,
   output logic [107:0] feed_data_3,
-  output logic         feed_valid,
-  output logic         feed_first,
+  output logic         feed_valid,      // for the top's own logic
+  output logic [3:0]   tile_valid,      // one copy beside each tile's pins
+  output logic [3:0]   tile_first,
   output logic         feed_frame_start,
   output logic         feed_last,
   output logic [2:0]   feed_channel
@@ -25,7 +26,12 @@ module bfc_feed (
 
   logic                   feed_clk;
   logic [3:0][107:0]      permuted;
-  logic [3:0][107:0]      feed_data;
+
+  // Each tile has its own copy of the registers at its pins, although an input's sample goes to three
+  // tiles. The keep attribute stops synthesis from merging the copies.
+  (* keep *) logic [3:0][107:0] feed_data;
+  (* keep *) logic [3:0]        valid_copy;
+  (* keep *) logic [3:0]        first_copy;
 
   // Sample of input x on the bus
   function automatic logic [8:0] input_sample(input logic [143:0] bus, input int x);
@@ -62,17 +68,21 @@ module bfc_feed (
   assign feed_data_1 = feed_data[1];
   assign feed_data_2 = feed_data[2];
   assign feed_data_3 = feed_data[3];
+  assign tile_valid = valid_copy;
+  assign tile_first = first_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_valid <= 1'b0;
-      feed_first <= 1'b0;
+      valid_copy <= 4'd0;
+      first_copy <= 4'd0;
       feed_frame_start <= 1'b0;
       feed_last <= 1'b0;
       feed_channel <= 3'd0;
     end else begin
       feed_valid <= bus_valid & ~restart;
-      feed_first <= bus_first & ~restart;
+      valid_copy <= {4{bus_valid & ~restart}};
+      first_copy <= {4{bus_first & ~restart}};
       feed_frame_start <= bus_frame_start & ~restart;
       feed_last <= bus_last & ~restart;
       feed_channel <= bus_channel;

@@ -217,7 +217,8 @@ module bfc_top (
   // FEED
   logic [107:0] feed_data [4];
   logic         feed_valid;
-  logic         feed_first;
+  logic [3:0]   tile_valid;
+  logic [3:0]   tile_first;
   logic         feed_frame_start;
   logic         feed_last;
   logic [2:0]   feed_channel;
@@ -238,7 +239,8 @@ module bfc_top (
     .feed_data_2      (feed_data[2]),
     .feed_data_3      (feed_data[3]),
     .feed_valid       (feed_valid),
-    .feed_first       (feed_first),
+    .tile_valid       (tile_valid),
+    .tile_first       (tile_first),
     .feed_frame_start (feed_frame_start),
     .feed_last        (feed_last),
     .feed_channel     (feed_channel)
@@ -259,8 +261,8 @@ module bfc_top (
     .scan_in      (scan_in[0]),
     .scan_out     (tile_scan_out[0]),
     .feed_data    (feed_data[0]),
-    .feed_valid   (feed_valid),
-    .feed_first   (feed_first),
+    .feed_valid   (tile_valid[0]),
+    .feed_first   (tile_first[0]),
     .weight_data  (weight_data),
     .weight_valid (weight_valid[0]),
     .weight_index (weight_index),
@@ -279,8 +281,8 @@ module bfc_top (
     .scan_in      (scan_in[1]),
     .scan_out     (tile_scan_out[1]),
     .feed_data    (feed_data[1]),
-    .feed_valid   (feed_valid),
-    .feed_first   (feed_first),
+    .feed_valid   (tile_valid[1]),
+    .feed_first   (tile_first[1]),
     .weight_data  (weight_data),
     .weight_valid (weight_valid[1]),
     .weight_index (weight_index),
@@ -299,8 +301,8 @@ module bfc_top (
     .scan_in      (scan_in[2]),
     .scan_out     (tile_scan_out[2]),
     .feed_data    (feed_data[2]),
-    .feed_valid   (feed_valid),
-    .feed_first   (feed_first),
+    .feed_valid   (tile_valid[2]),
+    .feed_first   (tile_first[2]),
     .weight_data  (weight_data),
     .weight_valid (weight_valid[2]),
     .weight_index (weight_index),
@@ -319,8 +321,8 @@ module bfc_top (
     .scan_in      (scan_in[3]),
     .scan_out     (tile_scan_out[3]),
     .feed_data    (feed_data[3]),
-    .feed_valid   (feed_valid),
-    .feed_first   (feed_first),
+    .feed_valid   (tile_valid[3]),
+    .feed_first   (tile_first[3]),
     .weight_data  (weight_data),
     .weight_valid (weight_valid[3]),
     .weight_index (weight_index),
