@@ -5,8 +5,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 s
 set tile_utilization 0.58
 set tile_core_margin {7.68 7.56}     ;# x, y: 16 sites and 2 rows
 set die_aspect 1.3
-set west_band 70.0                   ;# input registers and the vertical input bus
-set field_gap 25.0                   ;# vertical wires between the SRAM column and the tiles
+set west_band 110.0                  ;# input registers and the vertical input bus
+set field_gap 45.0                   ;# vertical wires between the SRAM column and the tiles
 set tile_channel 40.0
 set top_edge_margin 15.12            ;# 4 rows north and south of the tile rows
 set east_margin 30.0

@@ -39,6 +39,8 @@ proc update_arrivals {} {
   sta::worst_slack_cmd max
 }
 
+# Instances take the name given and their output nets that name with _out, since a Verilog netlist can't
+# hold a net and an instance of one name.
 proc add_cell {master name x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -50,7 +52,7 @@ proc add_cell {master name x y input output} {
 
 # A new cell between a net and all of its loads
 proc insert_before_loads {net master name x y} {
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     $iterm disconnect
@@ -70,7 +72,7 @@ proc delay_pin {iterm gap name x y} {
     set master sg13g2_buf_4
   }
   set net [$iterm getNet]
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $iterm disconnect
   add_cell $master $name $x $y $net $output
   $iterm connect $output
@@ -85,7 +87,7 @@ proc tap_pin {iterm net name x y} {
     $input connect $net
     return
   }
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $iterm disconnect
   add_cell sg13g2_buf_4 $name $x $y $net $output
   $iterm connect $output
@@ -224,7 +226,7 @@ foreach sram $srams index [lsearch -all $srams *] {
   set box [$sram getBBox]
   set outward [expr {$sram_y < [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] ? -12.0 : 12.0}]
   set name clk_sram_$index
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   add_cell sg13g2_buf_8 $name $sram_x [expr {$sram_y + $outward}] [[[lindex $best 0] findITerm X] getNet] $output
   $pin connect $output
   dict set sram_targets $sram [list $target $local $sram_x [expr {$sram_y + 2 * $outward}] $index]
@@ -277,7 +279,7 @@ foreach tile $tiles {
   lassign [center_um [clock_pin $tile]] x y
   dict lappend columns [expr {round($x)}] $tile
 }
-set net [odb::dbNet_create $block clk_trunk_start]
+set net [odb::dbNet_create $block clk_trunk_start_out]
 set start [add_cell sg13g2_buf_4 clk_trunk_start [expr {$pin_x + 25}] [expr {$pin_y + 5}] $clock_net $net]
 set x [expr {$pin_x + 60}]
 set trunk {}
@@ -286,12 +288,12 @@ foreach column [lsort -integer [dict keys $columns]] {
   while {$x + $clock_trunk_spacing < $column} {
     set x [expr {$x + $clock_trunk_spacing}]
     set name clk_trunk_[llength $trunk]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     lappend trunk [add_cell sg13g2_buf_16 $name $x $spine_middle $net $output]
     set net $output
   }
   set name clk_trunk_[llength $trunk]
-  set branch [odb::dbNet_create $block $name]
+  set branch [odb::dbNet_create $block ${name}_out]
   lappend trunk [add_cell sg13g2_buf_16 $name $column $spine_middle $net $branch]
   set net $branch
   set x $column
@@ -299,7 +301,7 @@ foreach column [lsort -integer [dict keys $columns]] {
     lassign [center_um [clock_pin $tile]] pin_tile_x pin_tile_y
     set inward [expr {$pin_tile_y > $spine_middle ? -15.0 : 15.0}]
     set name clk_[$tile getName]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     dict set tile_buffers $tile [add_cell sg13g2_buf_8 $name $pin_tile_x [expr {$pin_tile_y + $inward}] $branch $output]
     [clock_pin $tile] connect $output
   }
