@@ -49,7 +49,9 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=reset_weights",
+      "+case=reset_compute"
     ],
     "timescale": "1ns/1ps"
   },

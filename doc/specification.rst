@@ -348,9 +348,9 @@ fetch has ended.
 
 For set 64c taken at edge a, the first word is read at edge a + 5 and is on
 ``weight_data`` in cycle a + 6. The same set carries ``feed_first`` of channel
-c, which the tile takes at edge a + 5 and copies into its active set at edge
-a + 6, so the new words never reach the pending set before channel c has taken
-it.
+c, which the tile takes at edge a + 5. The active set copies the pending set at
+that edge, and the new words reach the pending set at edge a + 8, so they never
+reach it before channel c has taken it.
 The fetch of channel 0, at set 448, first latches the bank select, and that
 bank serves all eight channels of the next frame.
 
