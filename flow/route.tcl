@@ -130,9 +130,16 @@ global_connect
 detailed_route \
   -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# A few nets break the antenna rule only once detailed routing has chosen their layers.
+write_db $build/5_1_detail_route.odb
+
+# A few nets break the antenna rule only once detailed routing has chosen their layers. Their diodes need
+# room, so the fill comes out around the repair and goes back before the nets are routed again.
 for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/5_route_antenna.rpt]} {incr round} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  check_placement -verbose
+  filler_placement $fill_cells
+  global_connect
   detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
