@@ -48,6 +48,9 @@ set outside [at_mean_arrival clk]
 set data_inputs [get_ports {feed_data[*] feed_valid feed_first weight_data[*] weight_valid weight_index[*] drain_valid drain_index[*]}]
 set data_outputs [get_ports {pbeam_data[*] pbeam_valid drain_data[*]}]
 set_input_delay {*}$outside -max 5.55 $data_inputs
+# The first-sample pins also enable the weight activation gate, whose clock pin sits about 0.65 ns ahead of
+# the registers, so the top delivers them that much earlier.
+set_input_delay {*}$outside -max 4.8 [get_ports {feed_valid feed_first}]
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max 5.55 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs

@@ -19,6 +19,39 @@ if {$level eq "bfc_tile"} {
   source flow/top_clock.tcl
 }
 repair_clock_nets
+
+# LEAF FANOUT
+# The tree builder can leave a buffer with more loads than Liberty's fanout limit (a gated root drove 16).
+# Such a buffer gets a twin beside it, and the loads on the far side of their spread move to the twin.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $loads] <= $clock_cluster_size} continue
+  set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide ? 1 : 2}]
+  set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]} }} $axis] $loads]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name [$inst getName]_twin
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    incr x [lindex [$iterm getAvgXY] 1]
+    incr y [lindex [$iterm getAvgXY] 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $net
+  puts "$name takes [llength $moved] of the [llength $loads] loads of [$inst getName]"
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 

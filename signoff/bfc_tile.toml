@@ -38,8 +38,16 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
-name = "feed_*"
+name = "feed_data"
 input_ns = [0.0, 5.55]
+
+[[timing.port]]
+name = "feed_valid"
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "feed_first"
+input_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "weight_*"
