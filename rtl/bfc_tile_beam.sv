@@ -70,9 +70,8 @@ module bfc_tile_beam (
     return {neg, neg ? ~magnitude : magnitude};
   endfunction
 
-  logic               term_clk;
-  logic signed [12:0] term_re [4][4];
-  logic signed [12:0] term_im [4][4];
+  logic        term_clk;
+  logic [27:0] beam_next [4];
 
   bfc_clock_gate u_term_gate (
     .clk         (clk),
@@ -84,6 +83,10 @@ module bfc_tile_beam (
   for (genvar b = 0; b < 4; b++) begin : g_beam
     logic signed [12:0] row_re [4];
     logic signed [12:0] row_im [4];
+    logic [51:0]        term_re;        // four 13-bit terms, input 0 lowest
+    logic [51:0]        term_im;
+    logic signed [13:0] sum_re;
+    logic signed [13:0] sum_im;
 
     for (genvar j = 0; j < 4; j++) begin : g_input
       logic [15:0] weight;
@@ -126,12 +129,18 @@ module bfc_tile_beam (
                        + 13'({ri_high[10], 1'b0, ri_low[10]})
                        + 13'(signed'(ir_low[9:0])) + 13'(signed'({ir_high[9:0], 2'b00}))
                        + 13'({ir_high[10], 1'b0, ir_low[10]});
-
-      always_ff @(posedge term_clk) begin
-        term_re[b][j] <= row_re[j];
-        term_im[b][j] <= row_im[j];
-      end
     end
+
+    always_ff @(posedge term_clk) begin
+      term_re <= {row_re[3], row_re[2], row_re[1], row_re[0]};
+      term_im <= {row_im[3], row_im[2], row_im[1], row_im[0]};
+    end
+
+    assign sum_re = 14'(signed'(term_re[12:0])) + 14'(signed'(term_re[25:13]))
+                  + 14'(signed'(term_re[38:26])) + 14'(signed'(term_re[51:39]));
+    assign sum_im = 14'(signed'(term_im[12:0])) + 14'(signed'(term_im[25:13]))
+                  + 14'(signed'(term_im[38:26])) + 14'(signed'(term_im[51:39]));
+    assign beam_next[b] = {sum_im, sum_re};
   end
 
   // BEAM SUMS
@@ -154,17 +163,6 @@ module bfc_tile_beam (
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
-
-  logic [27:0] beam_next [4];
-
-  for (genvar b = 0; b < 4; b++) begin : g_sum
-    logic signed [13:0] sum_re;
-    logic signed [13:0] sum_im;
-
-    assign sum_re = 14'(term_re[b][0]) + 14'(term_re[b][1]) + 14'(term_re[b][2]) + 14'(term_re[b][3]);
-    assign sum_im = 14'(term_im[b][0]) + 14'(term_im[b][1]) + 14'(term_im[b][2]) + 14'(term_im[b][3]);
-    assign beam_next[b] = {sum_im, sum_re};
-  end
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
