@@ -310,7 +310,7 @@ module bfc_tile #(
 
   // ASSERTIONS
   // Samples closer than SLOTS cycles would overlap the slot schedule
-  sample_interval : assert property (@(posedge clk) !(feed_valid_q && |phase[SLOTS-2:0]));
+  sample_interval : assert property (@(posedge clk) disable iff (!rst_n) !(feed_valid_q && |phase[SLOTS-2:0]));
 
   // A weight word on the pins one cycle before the first sample of a channel
   // would reach the pending set after the active set has copied it
