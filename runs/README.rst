@@ -101,3 +101,13 @@ A record of each run is beside this file.
      - 2,690, then 0 with lower adjustments
      - not run
      - not recorded
+   * - `tile-route-3 <tile-route-3.rst>`_
+     - 948718d
+     - tile
+     - GDS, sign-off
+     - -0.027
+     - -0.070
+     - +0.013 (fast)
+     - 0
+     - 0
+     - 521,023
