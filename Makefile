@@ -10,7 +10,7 @@ FLOW := flow/common.tcl flow/settings.tcl
 .PHONY: all tile top tile-views views signoff check-floorplan clean-tile clean-top FORCE
 .DEFAULT_GOAL := all
 
-all: tile-final top-final views
+all: tile-final top-eco_final views
 
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -34,11 +34,15 @@ $(patsubst bfc_%,%,$(1))-$(2): build/$(1)/$(3)
 .PHONY: $(patsubst bfc_%,%,$(1))-$(2)
 endef
 
-# Liberty for each corner in a session of its own, then the SDC of each mode
+# Liberty for each corner in a session of its own, then the SDC of each mode, from the final stage $(2)
 define write_views
-for corner in slow typ fast; do STAGE=6_final CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done; \
-  for mode in func shift; do STAGE=6_final MODE=$$$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; done
+for corner in slow typ fast; do STAGE=$(2) CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done; \
+  for mode in func shift; do STAGE=$(2) MODE=$$$$mode $(OPENROAD) flow/write_sdc.tcl || exit 1; done
 endef
+
+# The final database of each level: the top's comes from its ECO stage
+FINAL_bfc_tile := 6_final
+FINAL_bfc_top := 7_final
 
 # TILE
 TILE_SDC := constraints/bfc_tile.sdc
@@ -73,7 +77,7 @@ $(eval $(call stage,bfc_tile,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/5_route.odb))
 
 # Timing views from the routed tile, one corner a session, with the abstract and the tile's own insertion
-$(eval $(call stage,bfc_tile,views,bfc_tile_fast.lib, $(call write_views,bfc_tile), \
+$(eval $(call stage,bfc_tile,views,bfc_tile_fast.lib, $(call write_views,bfc_tile,6_final), \
   flow/abstract.tcl flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/6_final.gds))
 $(filter-out build/bfc_tile/bfc_tile_fast.lib,$(TILE_VIEWS)): build/bfc_tile/bfc_tile_fast.lib
 
@@ -112,8 +116,16 @@ $(eval $(call stage,bfc_top,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
 $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
-$(eval $(call stage,bfc_top,views,bfc_top_fast.lib, $(call write_views,bfc_top), \
-  flow/abstract.tcl flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
+
+# ECO on the routed top: slew, setup and hold repaired on the extracted parasitics, the changed nets routed
+# again, and the level finished once more as 7_final
+$(eval $(call stage,bfc_top,eco,5_2_eco.odb, $(OPENROAD) flow/eco.tcl, \
+  flow/eco.tcl flow/repair.tcl $(FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,eco_final,7_final.gds, FINISH_IN=5_2_eco FINISH_OUT=7_final $(OPENROAD) flow/finish.tcl, \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/5_2_eco.odb \
+  $(TILE_VIEWS) build/bfc_tile/6_final.gds))
+$(eval $(call stage,bfc_top,views,bfc_top_fast.lib, $(call write_views,bfc_top,7_final), \
+  flow/abstract.tcl flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/7_final.gds $(TILE_VIEWS)))
 
 top: build/bfc_top/reports/3_place_summary.txt
 
@@ -123,13 +135,15 @@ HANDOFF_CORNERS := slow typ fast
 
 views: build/bfc_tile/bfc_tile_fast.lib build/bfc_top/bfc_top_fast.lib
 	@for level in bfc_tile bfc_top; do \
+	  final=$$(if [ $$level = bfc_top ]; then echo $(FINAL_bfc_top); else echo $(FINAL_bfc_tile); fi); \
 	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/6_final.gds build/handoff/$$level/$$level.gds; \
+	  cp build/$$level/$$final.gds build/handoff/$$level/$$level.gds; \
 	  cp build/$$level/$$level.lef build/handoff/$$level/$$level.lef; \
-	  cp build/$$level/6_final.v build/handoff/$$level/$$level.v; \
-	  cp build/$$level/6_final_power.v build/handoff/$$level/$${level}_power.v; \
+	  cp build/$$level/$$final.v build/handoff/$$level/$$level.v; \
+	  cp build/$$level/$${final}_power.v build/handoff/$$level/$${level}_power.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/$$level/$${level}_$$corner.lib build/$$level/6_final_$$corner.spef build/handoff/$$level/ || exit 1; \
+	    cp build/$$level/$${level}_$$corner.lib build/handoff/$$level/ || exit 1; \
+	    cp build/$$level/$${final}_$$corner.spef build/handoff/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	  cp build/$$level/$${level}_func.sdc build/$$level/$${level}_shift.sdc build/handoff/$$level/; \
 	done
@@ -142,7 +156,7 @@ CHECKS = $(shell $(MAKE) -pRrq -f Makefile : 2>/dev/null | sed -n 's/^\(check-[a
 
 signoff:
 	rm -rf build/bfc_tile build/bfc_top build/handoff
-	$(MAKE) tile-final top-final views
+	$(MAKE) tile-final top-eco_final views
 	@status=0; \
 	  signoff run signoff/bfc_tile.toml || status=1; \
 	  signoff run signoff/bfc_top.toml || status=1; \

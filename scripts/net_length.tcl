@@ -1,6 +1,6 @@
 proc setting {name default} { expr {[info exists ::env($name)] ? $::env($name) : $default} }
 
-set odb [setting ODB build/bfc_top/6_final.odb]
+set odb [setting ODB build/bfc_top/7_final.odb]
 if {![file isfile $odb]} { error "missing $odb" }
 set max_ratio 1.3
 read_db $odb

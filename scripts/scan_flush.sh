@@ -128,7 +128,7 @@ EOF
 # Newest placed or later view of a level
 newest_view() {
   local views=()
-  for stage in 6_final 5_route 4_cts 3_place; do
+  for stage in 7_final 6_final 5_route 4_cts 3_place; do
     [ -f "build/$1/$stage.odb" ] && views+=("build/$1/$stage.odb")
   done
   [ ${#views[@]} -gt 0 ] || { echo "SCAN FLUSH FAIL: no placed view of $1" >&2; return 1; }

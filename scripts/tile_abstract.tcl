@@ -7,7 +7,7 @@ proc need {path} {
 
 set abstract [need [setting ABSTRACT build/bfc_tile/bfc_tile.lef]]
 set tile_db [need [setting TILE_DB build/bfc_tile/6_final.odb]]
-set top_db [need [setting TOP_DB build/bfc_top/6_final.odb]]
+set top_db [need [setting TOP_DB build/bfc_top/7_final.odb]]
 set fresh [setting FRESH_ABSTRACT build/checks/bfc_tile_final.lef]
 set tech_lef [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
 puts "Tile abstract $abstract against $tile_db and $top_db"

@@ -3,12 +3,12 @@ design = "designs/bfc_top.json"
 patience = 4
 
 [vars]
-stage = "6_final"                  # -D stage=4_cts judges an earlier database where no layout is needed
+stage = "7_final"                  # the ECO's final stage; -D stage=4_cts judges an earlier database
 
 [files]
 synth = "build/bfc_top/1_synth.v"
 odb = "build/bfc_top/$stage.odb"
-gds = "build/bfc_top/6_final.gds"
+gds = "build/bfc_top/7_final.gds"
 
 [[mode]]
 name = "func"
