@@ -46,7 +46,11 @@ review are listed as S1 to S4.
        count of nets crossing each SRAM's height. Run top-route-1 fails it: with no
        overflow, the gap is at 90 to 95% and the band at up to 83% beside the north
        corner-turn and weight SRAMs, with about 311 nets crossing the north
-       corner-turn SRAM. Open.
+       corner-turn SRAM. With the band widened to 110 um and the gap to 45 um
+       (specification, section Floorplan), run top-route-3 routes with no
+       overflow and every channel at 60% or less (worst: band 255 of 428 tracks,
+       gap 110 of 184). Closed for routing; the field's long nets still miss
+       setup after extraction (run top-route-3).
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.

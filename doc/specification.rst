@@ -223,6 +223,9 @@ tile's pins. Tile t receives 12 samples:
 
 ``feed_valid`` is high for each read, and ``feed_first`` with it when the read
 is sample 0 of a channel. The spine register launches the feed at edge a + 4.
+Each tile has its own copy of the feed registers, ``feed_valid`` and
+``feed_first`` included, although each input's sample goes to three tiles. The
+copies carry a keep attribute so that synthesis does not merge them.
 
 Tile
 ====
@@ -504,7 +507,21 @@ at the spine's east end.
 No vertical signal layer crosses an SRAM, so vertical wires in the field use a
 band along the west edge and the gap beside the tiles. With the set split 64/64
 between a north and a south corner-turn pair and the kurtosis engines beside the
-ingest pairs, about 160 wires cross the largest SRAM.
+ingest pairs, we first estimated about 160 wires across the largest SRAM. The
+global route counts more: up to 255 nets pass an SRAM in the band and 110 in
+the gap (run top-route-3). With a band of 70 um and a gap of 25 um that was up to
+83% and 95% of their Metal2 and Metal4 tracks. The band is therefore 110 um wide
+(428 tracks) and the gap 45 um (184 tracks), which brings every channel to 60%
+or less of its raw tracks, the budget of the floorplan.
+
+=================================  ====  ======  ===
+channel at the SRAM's middle       nets  tracks  use
+=================================  ====  ======  ===
+band, ``u_ingest.u_sram3``         255   428     60%
+band, ``u_corner_turn.u_sram_n0``  228   428     53%
+gap, ``u_corner_turn.u_sram_n1``   110   184     60%
+gap, ``u_weight_store.u_sram``     110   184     60%
+=================================  ====  ======  ===
 
 Sizes
 -----
@@ -512,26 +529,36 @@ Sizes
 The first synthesis came out well above the estimates, so the planned sizes
 were corrected from it. ``MAC_UNITS`` stays at 8, the smallest value that keeps
 the sample rate: the tile grows with more units, and most of its size is the 64
-beam multiplies, which do not depend on ``MAC_UNITS``. The figures are from runs
-tile-place-2 and top-place-2 (see the run records).
+beam multiplies, which do not depend on ``MAC_UNITS``. The last column holds the
+sizes of the frozen RTL (tile run tile-route-4 and the top's floorplan from it).
 
-==================================  ==============  ==========================================
-item                                first estimate  first synthesis and placement
-==================================  ==============  ==========================================
-tile cells (no buffers or ties)     16,500          23,672, 3,617 flops
-top cells of its own                15,000          27,041, 5,470 flops
-tile core                           760 x 800 um    872.16 x 873.18 um, 57.9% at the floorplan
-die                                 2,490 x 1,915   2,694.24 x 2,072.70 um (1.2999:1)
-west field                          about 880 um    879.84 um (SRAMs are 784.48 um wide)
-SRAM column height                  1,109 um        8 x 64.36 + 5 x 118.78 = 1,109 um
-spine height between tile rows      about 285 um    296.1 um
-plain channel between tile columns  40 um max       39.84 um
-==================================  ==============  ==========================================
+==================================  ==============  ==============================  ==========================================
+item                                first estimate  first synthesis (tile-place-2)  frozen RTL
+==================================  ==============  ==============================  ==========================================
+tile cells (no buffers or ties)     16,500          23,672, 3,617 flops             22,891, 3,809 flops
+top cells of its own                15,000          27,041, 5,470 flops             27,423, 5,758 flops
+tile core                           760 x 800 um    856.80 x 858.06 um              862.08 x 861.84 um, 58.0% at the floorplan
+tile die                                            872.16 x 873.18 um              877.44 x 876.96 um
+die                                 2,490 x 1,915   2,694.24 x 2,072.70 um          2,764.80 x 2,126.88 um (1.300:1)
+west field                          about 880 um    879.84 um                       939.84 um (SRAMs are 784.48 um wide)
+SRAM column height                  1,109 um        1,109 um                        8 x 64.36 + 5 x 118.78 = 1,109 um
+spine height between tile rows      about 285 um    296.1 um                        342.72 um
+plain channel between tile columns  40 um max       39.84 um                        39.84 um
+==================================  ==============  ==============================  ==========================================
 
 The die follows from the tile: the field width plus two tile widths, the channel
 and an east margin give the width, and the height is the width over 1.3. The
 rows of tiles sit at the north and south edges, and what is left between them is
 the spine.
+
+RTL freeze
+----------
+
+The RTL is frozen from the runs tile-route-4 and top-route-3 on. The outline
+that follows from it is 2,764.80 x 2,126.88 um (1.300:1), from tiles of
+877.44 x 876.96 um that start at 58.0% utilization. From here on an RTL change
+needs a reason from a report, a review or a failing test, which its commit
+names.
 
 Tile port budgets
 -----------------
@@ -547,11 +574,17 @@ other 5.55 ns: about 0.4 ns of spine-register clock to output, 0.3 ns for up to
 levels, with the rest as margin. ``rst_n`` comes from the top's synchronizer over
 about 2 mm of buffered wire to four tiles, so it gets 3.5 ns outside.
 
+``feed_valid`` and ``feed_first`` also drive the enable of the weight activation
+gate directly from the pins. The gate's clock pin is about 0.65 ns ahead of the
+registers, so those two pins get 4.8 ns outside. With 5.55 ns the routed tile
+missed setup there by 0.027 ns (run tile-route-3).
+
 ===============================================  ========================================
 tile port                                        budget, against the mean clock arrival
 ===============================================  ========================================
-``feed_*``, ``weight_*``, ``drain_valid``,       input, max 5.55 ns, min 0
+``feed_data``, ``weight_*``, ``drain_valid``,    input, max 5.55 ns, min 0
 ``drain_index``
+``feed_valid``, ``feed_first``                   input, max 4.8 ns, min 0
 ``pbeam_*``, ``drain_data``                      output, max 5.55 ns, min 0
 ``rst_n``                                        input, max 3.5 ns, min 0
 ``scan_in``, ``scan_out``                        10 ns in shift, 1.82 ns in func
