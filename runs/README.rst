@@ -111,3 +111,33 @@ A record of each run is beside this file.
      - 0
      - 0
      - 521,023
+   * - `top-route-2 <top-route-2.rst>`_
+     - 509f6a6, route 948718d
+     - top
+     - GDS, no sign-off
+     - -1.378
+     - -20.2
+     - -0.215 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `tile-route-4 <tile-route-4.rst>`_
+     - 6b0ded4
+     - tile
+     - GDS, sign-off
+     - -0.084
+     - -0.208
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 516,616
+   * - `top-route-3 <top-route-3.rst>`_
+     - 948718d, ECO a12dee2
+     - top
+     - GDS after ECO, sign-off
+     - -1.342
+     - -9.27
+     - +0.019 (fast)
+     - 0
+     - TOPDRC
+     - TOPAREA
