@@ -98,10 +98,9 @@ puts "Timing at global route"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+# The chains of repair buffers are not removed here: remove_buffers on a globally routed design crashed
+# OpenROAD (signal 11 in GlobalRouter::removeNet), so the second pass only sizes, swaps and clones.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
-set chained [rebuffer_chains]
-puts "Removing [llength $chained] chained repair buffers"
-if {[llength $chained]} { remove_buffers {*}$chained }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
