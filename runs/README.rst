@@ -139,5 +139,5 @@ A record of each run is beside this file.
      - -9.27
      - +0.019 (fast)
      - 0
-     - TOPDRC
-     - TOPAREA
+     - 1
+     - 787,740

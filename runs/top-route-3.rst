@@ -54,4 +54,25 @@ What follows: the repair at global route has to see what extraction sees. A
 second ECO round, or the repair at global route run again after the
 incremental route, is the next step; the field's long nets (flagger selects,
 corner-turn set word to the ingest) also need registers or stronger drivers
-placed in the band. The sign-off figures of this run are in the README.
+placed in the band.
+
+The sign-off run on 7_final (``signoff run signoff/bfc_top.toml --record``,
+65 minutes at 5 jobs, most of it in DRC) passed 24 checks, LVS, equivalence,
+RTL comparison, crossings, mutants (93% and 95%), coverage, power (129.4 mW)
+and IR drop (0.768%) among them, and failed:
+
+.. code-block:: text
+
+   slack       setup/func/slow -1.3421 ns, 22 of 13293 endpoints
+   electrical  slew 168 pins over at slow (SRAM address and enable pins, up to 2.15 ns);
+               capacitance 13 pins; fanout 5 gated clock roots with 16 loads
+   antenna     u_ingest.address[11] on Metal3, ratio 310.91
+   drc         1 of M2.b (Metal2 space 0.21 um) at (2283.36, 1164.91)
+   gatesim     every run from seed 1: the tile's sample_interval assertion at 4 ns, during reset
+   levels      the tile's own run (tile-route-3) says FAIL
+
+The project's own checks on the same data: flat timing fails func at slow
+(-1.342 ns) and passes the other three; the flat insertion reaches 4.971 ns at
+most but spreads 0.944 ns; 231 of 1,328 spine connections exceed 1.3 times their
+Manhattan length; the tile abstract, scan flush, SRAM-pin reset query,
+four-state reset simulation and floorplan check pass.
