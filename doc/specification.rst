@@ -554,11 +554,11 @@ the spine.
 RTL freeze
 ----------
 
-The RTL is frozen from the runs tile-route-4 and top-route-3 on. The outline
-that follows from it is 2,764.80 x 2,126.88 um (1.300:1), from tiles of
-877.44 x 876.96 um that start at 58.0% utilization. From here on an RTL change
-needs a reason from a report, a review or a failing test, which its commit
-names.
+The RTL is frozen as of commit d45628a, after the runs tile-route-4 and
+top-route-3. The outline that follows from it is 2,764.80 x 2,126.88 um
+(1.300:1), from tiles of 877.44 x 876.96 um that start at 58.0% utilization.
+From here on an RTL change needs a reason from a report, a review or a failing
+test, which its commit names.
 
 Tile port budgets
 -----------------

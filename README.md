@@ -19,8 +19,9 @@ whole sign-off run. The tile of the frozen RTL (run tile-route-4) misses only
 setup, by 0.084 ns on three pin registers. The top (run top-route-3) misses
 setup by 1.342 ns after an ECO on its field's long nets, and also fails slew at
 the SRAM pins, one antenna net, one DRC marker, the gate simulation and, among
-the project's own checks, clock skew and spine net length. The RTL is frozen; the outline that
-follows from it is 2,764.80 x 2,126.88 um (1.300:1).
+the project's own checks, clock skew and spine net length. The RTL is frozen as
+of commit d45628a, its last change. The outline that follows from it is
+2,764.80 x 2,126.88 um (1.300:1).
 
 The tile figures below come from tile-route-4 (commit 6b0ded4). The top was
 built at commit 948718d on the tile of tile-route-3, the run before it, and
@@ -61,13 +62,14 @@ Closed: the specification, interface and design-review documents; the
 reference model and its self-test; the RTL of every unit at full size, now
 frozen; the self-checking testbench (10 runs, all passing, with the sustained
 workload's figures); coverage (100% of lines and branches at both levels) and
-the mutant bars at both levels (top 93% and 95%, tile 100% and 90%); the simulation at `MAC_UNITS` =
-10; the flow from synthesis to GDS at both levels, with scan stitched per clock
-domain, the tile's tree and the top's designed tree, antenna repair, fill and an
-ECO stage; the hand-off views of the tile; the floorplan check, the four-state
-reset simulation, the SRAM-pin reset query, the scan flush of every chain and
-the tile-abstract check, all passing on the final data; the field's routing
-budget (review R3).
+the mutant bars at both levels (top 93% and 95%, tile 100% and 90%); the
+simulation at `MAC_UNITS` = 10; the flow from synthesis to GDS at both levels,
+with scan stitched per clock domain, the tile's tree and the top's designed
+tree, antenna repair, fill and an ECO stage; the hand-off views of the tile; the
+project's checks that pass: the floorplan check and the SRAM-pin reset query on
+the placed levels, the four-state reset simulation on the synthesized netlists,
+and the scan flush of every chain and the tile-abstract check on the final
+databases; the field's routing budget (review R3).
 
 Open, each with its figure in `signoff/pending`:
 
