@@ -25,7 +25,8 @@ review are listed as S1 to S4.
      - A Metal5 strap over every Metal1 rail, joined by via stacks at a fixed
        interval.
      - ``check_power_grid`` on both nets at the tile floorplan in CI; sign-off
-       grid and ir at the tile.
+       grid and ir at the tile. Runs tile-route-4 and top-route-3 pass grid, and
+       their static drop is 0.324% (tile) and 0.768% (top).
    * - R2
      - SRAM inputs need 1.03 ns (``A_DIN``) and 0.86 ns (``A_ADDR``) of hold at
        the slow corner. A scan flop at the same clock arrival misses by 0.69 ns
@@ -34,7 +35,9 @@ review are listed as S1 to S4.
      - SRAM clock pins lead their flops by about 0.3 ns inside the skew, and each
        pin channel keeps room for one hold delay cell per data and address input.
      - Hold at both corners to every SRAM pin after the clock tree; the flat
-       insertion and skew script with SRAM clock pins included.
+       insertion and skew script with SRAM clock pins included. Run top-route-3
+       meets hold at both corners (+0.019 ns at fast) with the SRAM clock pins at
+       4.03 to 4.51 ns, but the flat skew is 0.944 ns, so it stays open.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
