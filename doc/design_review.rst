@@ -52,8 +52,10 @@ review are listed as S1 to S4.
        corner-turn SRAM. With the band widened to 110 um and the gap to 45 um
        (specification, section Floorplan), run top-route-3 routes with no
        overflow and every channel at 60% or less (worst: band 255 of 428 tracks,
-       gap 110 of 184). Closed for routing; the field's long nets still miss
-       setup after extraction (run top-route-3).
+       gap 110 of 184). The first route of the frozen RTL (run top-route-4)
+       has the gap at 64% and 66% beside the north corner-turn and weight SRAMs,
+       so the item stays open, and the field's long nets still miss setup after
+       extraction.
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.

@@ -141,3 +141,13 @@ A record of each run is beside this file.
      - 0
      - 1
      - 787,740
+   * - `top-route-4 <top-route-4.rst>`_
+     - 79f50bb
+     - top
+     - detailed route, stopped
+     - -1.428
+     - -48.8
+     - -0.201 (fast)
+     - 0
+     - not run
+     - not recorded

@@ -45,7 +45,7 @@ come from that build. The records are in `runs/`, the sign-off figures in
 | outline | 1.3:1 | 2,764.80 x 2,126.88 um at freeze; top-route-3 was built at 2,776.32 x 2,135.70 um | floorplan of the frozen RTL; top-route-3 |
 | tile utilization at floorplan | 58% | 58.0% | tile-route-4, 6b0ded4 |
 | plain channel between tiles | 40 um max | 39.84 um | top-route-3 |
-| field channels, vertical tracks used | 60% max | 60% at most (band and gap) | top-route-3 |
+| field channels, vertical tracks used | 60% max | 60% at most (band and gap); gap 66% in top-route-4 | top-route-3; top-route-4 |
 | compute-clock insertion | 5.1 ns max | 4.027 to 4.971 ns | flat script, top-route-3 |
 | compute-clock skew | 0.7 ns max | 0.944 ns (top flops alone 0.885 ns) | flat script, top-route-3 |
 | static IR drop, tile | 1.5% | 0.324% | tile-route-4, 6b0ded4 |
@@ -69,7 +69,7 @@ tree, antenna repair, fill and an ECO stage; the hand-off views of the tile; the
 project's checks that pass: the floorplan check and the SRAM-pin reset query on
 the placed levels, the four-state reset simulation on the synthesized netlists,
 and the scan flush of every chain and the tile-abstract check on the final
-databases; the field's routing budget (review R3).
+databases; the field's routing budget in top-route-3 (review R3).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -98,8 +98,12 @@ Open, each with its figure in `signoff/pending`:
   has not run end to end. A first build of the frozen RTL's top reached -0.089 ns
   after the repair at global route (against -0.573 ns in top-route-3) and then
   crashed in `remove_buffers` (signal 11 in the global router). The route stage
-  no longer removes buffers after global routing; that change has run only up to
-  detailed routing.
+  no longer removes buffers after global routing; with that change the build
+  (top-route-4) reached -1.428 ns after its first detailed route and was stopped
+  there at landing, with 40 antenna nets unrepaired and no ECO.
+- In top-route-4 the gap beside the tiles reaches 64% and 66% of its tracks at
+  the north corner-turn and weight SRAMs, over the budget of 60% that
+  top-route-3 met.
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
   reset); both differ only before the first clock edge of a reset, which the
   top's synchronizer always provides. Three top mutants survive (14, 15, 104),
