@@ -6,6 +6,7 @@ export THREADS
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 FLOW := flow/common.tcl flow/settings.tcl
+TOP_FLOW := $(FLOW) flow/top_settings.tcl
 
 .PHONY: all tile top tile-views views signoff check-floorplan clean-tile clean-top FORCE
 .DEFAULT_GOAL := all
@@ -91,41 +92,41 @@ $(eval $(call stage,bfc_top,synth,1_synth.v, \
   RTL_FILES="$(call rtl_files,bfc_top)" $(YOSYS) -c flow/synth.tcl, \
   flow/synth.tcl designs/bfc_top.json $(call rtl_files,bfc_top)))
 $(eval $(call stage,bfc_top,floorplan,2_1_floorplan.odb, $(OPENROAD) flow/floorplan.tcl, \
-  flow/floorplan.tcl $(FLOW) $(TOP_SDC) build/bfc_top/1_synth.v $(TILE_VIEWS)))
+  flow/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/1_synth.v $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,scan,2_2_scan.odb, $(OPENROAD) flow/scan.tcl, \
-  flow/scan.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_1_floorplan.odb))
+  flow/scan.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/2_1_floorplan.odb))
 $(eval $(call stage,bfc_top,macros,2_3_macros.odb, $(OPENROAD) flow/macros.tcl, \
-  flow/macros.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_2_scan.odb))
+  flow/macros.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/2_2_scan.odb))
 $(eval $(call stage,bfc_top,pins,2_4_pins.odb, $(OPENROAD) flow/pins.tcl, \
-  flow/pins.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_3_macros.odb))
+  flow/pins.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/2_3_macros.odb))
 $(eval $(call stage,bfc_top,pdn,2_5_pdn.odb, $(OPENROAD) flow/pdn.tcl, \
-  flow/pdn.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_4_pins.odb))
+  flow/pdn.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/2_4_pins.odb))
 $(eval $(call stage,bfc_top,global_place,3_1_global_place.odb, $(OPENROAD) flow/global_place.tcl, \
-  flow/global_place.tcl $(FLOW) $(TOP_SDC) build/bfc_top/2_5_pdn.odb $(TILE_VIEWS)))
+  flow/global_place.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/2_5_pdn.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,scan_chains,3_2_scan_chains.odb, $(OPENROAD) flow/scan_chains.tcl, \
-  flow/scan_chains.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_1_global_place.odb $(TILE_VIEWS)))
+  flow/scan_chains.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_1_global_place.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,place,3_place.odb, $(OPENROAD) flow/detail_place.tcl, \
-  flow/detail_place.tcl flow/repair.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_2_scan_chains.odb $(TILE_VIEWS)))
+  flow/detail_place.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_2_scan_chains.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,report_place,reports/3_place_summary.txt, STAGE=3_place $(OPENROAD) flow/report.tcl, \
-  flow/report.tcl flow/image.py $(FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
+  flow/report.tcl flow/image.py $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
 
 $(eval $(call stage,bfc_top,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
-  flow/clock_tree.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
+  flow/clock_tree.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
-  flow/route.tcl flow/repair.tcl $(FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb $(TILE_VIEWS)))
+  flow/route.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
-  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
 
 # ECO on the routed top: slew, setup and hold repaired on the extracted parasitics, the changed nets routed
 # again, and the level finished once more as 7_final
 $(eval $(call stage,bfc_top,eco,5_2_eco.odb, $(OPENROAD) flow/eco.tcl, \
-  flow/eco.tcl flow/repair.tcl $(FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
+  flow/eco.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,eco_final,7_final.gds, FINISH_IN=5_2_eco FINISH_OUT=7_final $(OPENROAD) flow/finish.tcl, \
-  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/5_2_eco.odb \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_2_eco.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
 $(eval $(call stage,bfc_top,views,bfc_top_fast.lib, $(call write_views,bfc_top,7_final), \
-  flow/abstract.tcl flow/clock_report.tcl $(FLOW) $(TOP_SDC) build/bfc_top/7_final.gds $(TILE_VIEWS)))
+  flow/abstract.tcl flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/7_final.gds $(TILE_VIEWS)))
 
 top: build/bfc_top/reports/3_place_summary.txt
 

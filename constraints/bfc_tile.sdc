@@ -51,7 +51,9 @@ set_input_delay {*}$outside -max 5.55 $data_inputs
 # The first-sample pins also enable the weight activation gate, whose clock pin sits about 0.65 ns ahead of
 # the registers, so the top delivers them that much earlier.
 set_input_delay {*}$outside -max 4.8 [get_ports {feed_valid feed_first}]
-set_input_delay {*}$outside -min 0.0 $data_inputs
+# The top drives every data pin from a spine register, whose clock to output alone is above 0.15 ns at
+# the fast corner, so the pin registers need no hold delay in front of them.
+set_input_delay {*}$outside -min 0.15 $data_inputs
 set_output_delay {*}$outside -max 5.55 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 

@@ -574,6 +574,12 @@ other 5.55 ns: about 0.4 ns of spine-register clock to output, 0.3 ns for up to
 levels, with the rest as margin. ``rst_n`` comes from the top's synchronizer over
 about 2 mm of buffered wire to four tiles, so it gets 3.5 ns outside.
 
+The hold side of a data input counts on the spine register's own clock to
+output. A scan flop gives 0.12 ns at the fast corner with no load and 0.17 ns
+with 23 fF, so the top promises 0.15 ns at every data input. With a promise of
+0 the tile put a 0.75 ns hold delay cell in front of three pin registers, and
+the 5.55 ns budget had no room for it (run tile-route-4).
+
 ``feed_valid`` and ``feed_first`` also drive the enable of the weight activation
 gate directly from the pins. The gate's clock pin is about 0.65 ns ahead of the
 registers, so those two pins get 4.8 ns outside. With 5.55 ns the routed tile
@@ -582,9 +588,9 @@ missed setup there by 0.027 ns (run tile-route-3).
 ===============================================  ========================================
 tile port                                        budget, against the mean clock arrival
 ===============================================  ========================================
-``feed_data``, ``weight_*``, ``drain_valid``,    input, max 5.55 ns, min 0
+``feed_data``, ``weight_*``, ``drain_valid``,    input, max 5.55 ns, min 0.15 ns
 ``drain_index``
-``feed_valid``, ``feed_first``                   input, max 4.8 ns, min 0
+``feed_valid``, ``feed_first``                   input, max 4.8 ns, min 0.15 ns
 ``pbeam_*``, ``drain_data``                      output, max 5.55 ns, min 0
 ``rst_n``                                        input, max 3.5 ns, min 0
 ``scan_in``, ``scan_out``                        10 ns in shift, 1.82 ns in func

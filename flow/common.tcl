@@ -20,6 +20,8 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 set tile_views build/bfc_tile
 
 source flow/settings.tcl
+# The top's own settings follow the shared ones and override a few, so that they are no input of any tile stage
+if {$level eq "bfc_top"} { source flow/top_settings.tcl }
 
 # VIEWS
 proc read_physical {} {
@@ -34,6 +36,7 @@ proc read_physical {} {
 
 proc read_timing {corners} {
   global cell_lib sram_corner sram_views srams level tile_views
+  set ::timing_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $cell_lib($corner)
@@ -45,10 +48,44 @@ proc read_timing {corners} {
 }
 
 proc read_constraints {} {
-  global level platform
+  global level
   read_sdc constraints/$level.sdc
-  source $platform/setRC.tcl
+  set_wire_estimates
 }
+
+# WIRE ESTIMATES
+# The platform's fit of the layers gives Metal5 half the capacitance of Metal4, where the extraction rules
+# give Metal2 to Metal5 the same patterns, so long top-level wires on Metal5 came out up to 2 ns slower once
+# extracted. Metal5 takes Metal4's figures, and each corner's capacitance is scaled as its extraction is.
+proc set_wire_estimates {} {
+  global platform
+  source $platform/setRC.tcl
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  set layers {}
+  foreach {- layer resistance capacitance} \
+    [regexp -all -inline {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+    dict set layers $layer [list $resistance $capacitance]
+  }
+  if {![dict exists $layers Metal4] || ![dict exists $layers Metal5]} { error "no Metal4 or Metal5 in setRC.tcl" }
+  dict set layers Metal5 [dict get $layers Metal4]
+  set wires [regexp -all -inline {set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
+  if {[llength $wires] != 8} { error "no signal and clock wire figures in setRC.tcl" }
+  set scale [dict create slow 1.12 typ 1.0 fast 0.88]
+  foreach corner $::timing_corners {
+    set factor [dict get $scale $corner]
+    dict for {layer rc} $layers {
+      lassign $rc resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+    foreach {- kind resistance capacitance} $wires {
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+    }
+  }
+}
+
+proc snap {value grid} { expr {round(ceil($value / $grid - 1e-9)) * $grid} }
 
 # CHECKPOINTS
 proc load_stage {stage {corners slow}} {
@@ -78,29 +115,4 @@ proc macro_insts {pattern} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
-# TOP OUTLINE
-# From the tile's abstract: the SRAM field on the west, two tile columns with a plain channel between them,
-# and the width set to 1.3 times the height, which leaves the rest for the spine between the tile rows.
-proc snap {value grid} { expr {round(ceil($value / $grid - 1e-9)) * $grid} }
-
-proc top_plan {} {
-  global west_band field_gap tile_channel east_margin die_aspect top_edge_margin
-  set db [ord::get_db]
-  set tile [$db findMaster bfc_tile]
-  set tile_width [ord::dbu_to_microns [$tile getWidth]]
-  set tile_height [ord::dbu_to_microns [$tile getHeight]]
-  set sram_width [ord::dbu_to_microns [[$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth]]
-  set field_width [snap [expr {$west_band + $sram_width + $field_gap}] 0.48]
-  set channel [expr {floor($tile_channel / 0.48) * 0.48}]
-  set die_width [snap [expr {$field_width + 2 * $tile_width + $channel + $east_margin}] 0.48]
-  set die_height [snap [expr {$die_width / $die_aspect}] 0.42]
-  set south_row [snap $top_edge_margin 0.42]
-  set north_row [expr {floor(($die_height - $top_edge_margin - $tile_height) / 0.42) * 0.42}]
-  return [dict create tile_width $tile_width tile_height $tile_height sram_width $sram_width \
-    field_width $field_width die_width $die_width die_height $die_height \
-    south_row $south_row north_row $north_row \
-    spine_bottom [expr {$south_row + $tile_height}] spine_top $north_row \
-    west_column $field_width east_column [expr {$field_width + $tile_width + $channel}]]
 }

@@ -98,6 +98,9 @@ puts "Timing at global route"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+# Long nets whose slew the placement estimate passed are buffered first, with margin, since the
+# extracted wires of the routed top came out slower still.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 # The chains of repair buffers are not removed here: remove_buffers on a globally routed design crashed
 # OpenROAD (signal 11 in GlobalRouter::removeNet), so the second pass only sizes, swaps and clones.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint

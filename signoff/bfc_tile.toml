@@ -39,27 +39,27 @@ load_ff = 10
 
 [[timing.port]]
 name = "feed_data"
-input_ns = [0.0, 5.55]
+input_ns = [0.15, 5.55]
 
 [[timing.port]]
 name = "feed_valid"
-input_ns = [0.0, 4.8]
+input_ns = [0.15, 4.8]
 
 [[timing.port]]
 name = "feed_first"
-input_ns = [0.0, 4.8]
+input_ns = [0.15, 4.8]
 
 [[timing.port]]
 name = "weight_*"
-input_ns = [0.0, 5.55]
+input_ns = [0.15, 5.55]
 
 [[timing.port]]
 name = "drain_valid"
-input_ns = [0.0, 5.55]
+input_ns = [0.15, 5.55]
 
 [[timing.port]]
 name = "drain_index"
-input_ns = [0.0, 5.55]
+input_ns = [0.15, 5.55]
 
 [[timing.port]]
 name = "pbeam_*"

@@ -1,0 +1,54 @@
+# FLOORPLAN
+set die_aspect 1.3
+set west_band 110.0                  ;# input registers and the vertical input bus
+set field_gap 50.4                   ;# vertical wires between the SRAM column and the tiles
+set tile_channel 40.0
+set top_edge_margin 15.12            ;# 4 rows north and south of the tile rows
+set east_margin 24.72                ;# gave the gap 5.28 um at the frozen outline
+
+# MACROS
+set sram_halo 10.0
+set sram_pair_gap 20.0               ;# back-to-back SRAM edges without pins
+
+# POWER GRID
+set top_strap_width 1.6
+set sram_strap_pitch 15.12
+set top_pin_width 2.2                ;# TopMetal1 straps, the top's supply pins
+set top_pin_pitch 75.6
+set top_pin_offset 13.6
+
+# CLOCK TREE
+set top_clock_insertion 4.75         ;# mean at the top's flops, slow corner
+set sram_clock_lead 0.30
+set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
+set clock_trunk_spacing 250.0
+
+# PINS
+set pin_layer Metal3
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.15 Metal3 0.3 Metal4 0.05 Metal5 0.1}   ;# the field channels need Metal2 and Metal4
+
+# TOP OUTLINE
+# From the tile's abstract: the SRAM field on the west, two tile columns with a plain channel between them,
+# and the width set to 1.3 times the height, which leaves the rest for the spine between the tile rows.
+proc top_plan {} {
+  global west_band field_gap tile_channel east_margin die_aspect top_edge_margin
+  set db [ord::get_db]
+  set tile [$db findMaster bfc_tile]
+  set tile_width [ord::dbu_to_microns [$tile getWidth]]
+  set tile_height [ord::dbu_to_microns [$tile getHeight]]
+  set sram_width [ord::dbu_to_microns [[$db findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth]]
+  set field_width [snap [expr {$west_band + $sram_width + $field_gap}] 0.48]
+  set channel [expr {floor($tile_channel / 0.48) * 0.48}]
+  set die_width [snap [expr {$field_width + 2 * $tile_width + $channel + $east_margin}] 0.48]
+  set die_height [snap [expr {$die_width / $die_aspect}] 0.42]
+  set south_row [snap $top_edge_margin 0.42]
+  set north_row [expr {floor(($die_height - $top_edge_margin - $tile_height) / 0.42) * 0.42}]
+  return [dict create tile_width $tile_width tile_height $tile_height sram_width $sram_width \
+    field_width $field_width die_width $die_width die_height $die_height \
+    south_row $south_row north_row $north_row \
+    spine_bottom [expr {$south_row + $tile_height}] spine_top $north_row \
+    west_column $field_width east_column [expr {$field_width + $tile_width + $channel}]]
+}
