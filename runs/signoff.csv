@@ -1,18 +1,18 @@
 name,figure,value
 bfc_tile,bench_beam_latency_cycles,12
 bfc_tile,bench_set_interval_cycles,4
-bfc_tile,cell_area_um2,516616
+bfc_tile,cell_area_um2,520101
 bfc_tile,core_area_um2,742975
 bfc_tile,die_area_um2,769480
 bfc_tile,excepted_endpoints,0
 bfc_tile,exceptions,2
-bfc_tile,hold_slack_ns,0.030139
+bfc_tile,hold_slack_ns,0.088141
 bfc_tile,period_ns,7.2727
-bfc_tile,power_mw,16.2843
-bfc_tile,setup_slack_ns,-0.084112
+bfc_tile,power_mw,16.4711
+bfc_tile,setup_slack_ns,0.106772
 bfc_tile,synth_cells,24004
 bfc_tile,timed_endpoints,15898
-bfc_tile,wire_length_um,1.29366e+06
+bfc_tile,wire_length_um,1.29506e+06
 bfc_top,bench_beam_latency_cycles,12
 bfc_top,bench_set_interval_cycles,4
 bfc_top,cell_area_um2,787740
