@@ -34,7 +34,9 @@ proc mean_arrival {iterms} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# New cells are legalized first, since a delay stage that moves 100 um is no longer the delay it was.
 proc update_arrivals {} {
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
@@ -165,43 +167,72 @@ foreach inst [$block getInsts] {
 }
 puts [format "Register tree: %d flops, mean arrival %.3f ns" [llength $compute_flops] [mean_arrival $compute_flops]]
 
-# GATED BRANCHES
-# The tree builder balances the branches behind clock gates only coarsely. A late branch moves its gate to
-# an earlier tap of the free tree, and an early one gets a delay stage in front of its gate.
-set groups {}
-set gate_index 0
-foreach iterm $compute_flops { dict lappend groups [gate_of $iterm] $iterm }
-for {set round 0} {$round < 3} {incr round} {
-  set target [mean_arrival $compute_flops]
-  set taps [tap_list $clock_net]
-  set moved 0
-  dict for {gate flops} $groups {
-    if {$gate eq ""} continue
-    incr gate_index
-    set offset [expr {[mean_arrival $flops] - $target}]
-    set pin [$gate findITerm CLK]
-    lassign [center_um $gate] x y
-    if {$offset > 0.08} {
-      set now [arrival $pin]
-      set best [best_tap $taps $x $y [expr {$now - $offset}]]
-      if {$best eq "" || [lindex $best 2] + 0.15 > $now - 0.04} continue
-      tap_pin $pin [[[lindex $best 0] findITerm X] getNet] clk_tap_$gate_index [expr {$x - 4}] $y
-      incr moved
-    } elseif {$offset < -0.08} {
-      set driver [[$pin getNet] getFirstOutput]
+# BRANCH BALANCE
+# The tree builder balances its branches only coarsely: behind clock gates, and where SRAMs keep its
+# buffers away, whole branches came out 0.5 ns late. Every branch, a clock gate's or a leaf buffer's of
+# the free tree, is brought up to the latest one by delay stages in front of it, and the delay line that
+# follows takes the difference off the whole tree.
+# A branch is named by the pin that its delay goes in front of: a gate's clock pin, or the net of the
+# leaf buffer that drives the free flops.
+proc branch_of {iterm} {
+  set gate [gate_of $iterm]
+  if {$gate ne ""} { return [$gate findITerm CLK] }
+  return [$iterm getNet]
+}
+
+# The target is the latest branch before any delay goes in, since each stage also shifts its neighbours a
+# little and a moving target kept adding stages.
+set branch_index 0
+set latest ""
+for {set round 0} {$round < 4} {incr round} {
+  set groups {}
+  foreach iterm $compute_flops { dict lappend groups [branch_of $iterm] $iterm }
+  set means {}
+  dict for {branch flops} $groups { dict set means $branch [mean_arrival $flops] }
+  if {$latest eq ""} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
+  set delayed 0
+  dict for {branch mean} $means {
+    set gap [expr {$latest - 0.04 - $mean}]
+    if {$gap < 0.08} continue
+    incr branch_index
+    if {[string match *dbITerm* $branch]} {
+      # A gate's clock pin keeps a buffer's sharp edge: the stage goes in front of a buffer beside it.
+      lassign [center_um [$branch getInst]] x y
+      set driver [[$branch getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match clk_tap_* [[$driver getInst] getName]]} {
-        tap_pin $pin [$pin getNet] clk_tap_$gate_index [expr {$x - 4}] $y
-        set driver [[$pin getNet] getFirstOutput]
+        tap_pin $branch [$branch getNet] clk_tap_$branch_index [expr {$x - 4}] $y
+        set driver [[$branch getNet] getFirstOutput]
       }
-      delay_pin [[$driver getInst] findITerm A] [expr {-$offset}] clk_gate_delay_$gate_index [expr {$x - 8}] $y
-      incr moved
+    } else {
+      # Free flops get a buffer of their own, so that the gates and buffers that share their leaf keep
+      # their time.
+      set driver [$branch getFirstOutput]
+      if {![string match clk_branch_* [[$driver getInst] getName]]} {
+        set loads [dict get $groups $branch]
+        set xs [lmap iterm $loads { lindex [center_um $iterm] 0 }]
+        set ys [lmap iterm $loads { lindex [center_um $iterm] 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set output [odb::dbNet_create $block clk_branch_${branch_index}_out]
+        $output setSigType CLOCK
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        set driver [[add_cell sg13g2_buf_4 clk_branch_$branch_index $x $y $branch $output] findITerm X]
+        set gap [expr {$gap - 0.12}]
+        if {$gap < 0.08} { incr delayed; continue }
+      }
     }
+    lassign [center_um [$driver getInst]] x y
+    delay_pin [[$driver getInst] findITerm A] $gap clk_branch_delay_$branch_index [expr {$x - 4}] $y
+    incr delayed
   }
   update_arrivals
-  puts [format "Gated branches, round %d: %d gates moved or delayed, flops %.3f to %.3f ns" $round $moved \
-    [tcl::mathfunc::min {*}[lmap iterm $compute_flops { arrival $iterm }]] \
-    [tcl::mathfunc::max {*}[lmap iterm $compute_flops { arrival $iterm }]]]
-  if {!$moved} break
+  set times [lmap iterm $compute_flops { arrival $iterm }]
+  puts [format "Branch balance, round %d: %d of %d branches delayed, flops %.3f to %.3f ns" $round $delayed \
+    [dict size $groups] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  if {!$delayed} break
 }
 
 # SRAM TAPS
@@ -248,9 +279,11 @@ for {set round 0} {$round < 3} {incr round} {
 
 # DELAY LINE
 # Stages go in at the clock pin, each new one between the pin and the last, until the flops' mean arrival
-# reaches the target: long stages first, then shorter ones to trim.
+# reaches the target: long stages first, then shorter ones to trim. The last stage is a strong buffer,
+# since it drives the wire to the tree's root in the middle of the die.
 lassign [center_um [$block findBTerm clk]] pin_x pin_y
-set stages {}
+set stages [list [insert_before_loads $clock_net $clock_root_buffer clk_root_drive [expr {$pin_x + 20}] $pin_y]]
+update_arrivals
 foreach {master threshold} {sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_4 0.08} {
   while {$top_clock_insertion - [mean_arrival $compute_flops] > $threshold} {
     set index [expr {[llength $stages] + 1}]

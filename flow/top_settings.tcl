@@ -18,7 +18,7 @@ set top_pin_pitch 75.6
 set top_pin_offset 13.6
 
 # CLOCK TREE
-set top_clock_insertion 4.75         ;# mean at the top's flops, slow corner
+set top_clock_insertion 4.65         ;# mean at the top's flops, slow corner
 set sram_clock_lead 0.30
 set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
 set clock_trunk_spacing 250.0
