@@ -551,6 +551,29 @@ and an east margin give the width, and the height is the width over 1.3. The
 rows of tiles sit at the north and south edges, and what is left between them is
 the spine.
 
+Clock tree
+----------
+
+The tile has its own tree from ``clock_tree_synthesis``, with no leaf buffer
+driving more than eight clock pins. The top's tree is built around the SRAMs and
+tiles, which are taken off the clock first:
+
+- The tree builder makes the register tree. Every branch below it, each clock
+  gate's and the free flops of each leaf buffer (moved to a buffer of their own),
+  then gets delay stages in front of it until it reaches the latest branch. The
+  builder alone left branches behind gates, and the free tree in the north of the
+  field, up to 0.5 ns late.
+- A delay line at the clock pin, ending in a ``sg13g2_buf_16`` that drives the
+  1.2 mm to the tree's root, brings the flops' mean arrival to 4.65 ns at the
+  slow corner. That leaves room under the 5.1 ns cap for the spread of the routed
+  tree.
+- Each SRAM clock pin hangs on a buffer of the register tree whose output comes
+  about 0.3 ns ahead of the flops around the macro.
+- A trunk of ``sg13g2_buf_16`` stages along the middle of the spine, tapped from
+  the delay line, feeds one buffer beside each tile clock pin. The tile pins are
+  early by the tile's own insertion (1.33 ns in the routed tile), so the tiles'
+  flops see the clock with the top's.
+
 RTL freeze
 ----------
 

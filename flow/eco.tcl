@@ -35,6 +35,10 @@ proc net_pins {} {
 # REPAIR
 remove_fillers
 set before [net_pins]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
@@ -43,7 +47,20 @@ if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
 set_case_analysis 0 $test_ports
+
+# Only new and resized cells move in legalization. Letting the neighbours of 552 hold buffers move too
+# sent 4,500 nets back to the router, and some came back with detours several times their length.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Wires of nets whose pins changed, moved or were sized go, and those nets are routed again.

@@ -3,6 +3,22 @@
 # at the clock pin then brings the flops to the insertion target. A trunk from a tap of that line runs east
 # along the spine to the tile clock pins, early by the tile's own insertion, and each SRAM clock pin hangs
 # on the register tree where the clock arrives ahead of the flops around it.
+
+# CLOCK WIRE ESTIMATE
+# The platform's clock wire figure (2.5 ohm/um) is four times that of Metal4 and Metal5, where the tree's
+# long wires are routed. With it, branches balanced on the estimate spread by 0.9 ns once extracted, so
+# the tree is built and balanced on Metal4's figures. The constraints read after the tree restore the
+# platform's figure for the repair that follows.
+set file [open $platform/setRC.tcl]
+if {![regexp {set_layer_rc -layer Metal4 -resistance (\S+) -capacitance (\S+)} [read $file] -> resistance capacitance]} {
+  error "no Metal4 figures in setRC.tcl"
+}
+close $file
+foreach corner $::timing_corners {
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set tiles [macro_insts bfc_tile]
 set srams [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13_1P_256x64_*]]
@@ -385,3 +401,32 @@ dict for {sram values} $sram_targets {
   puts [format "SRAM %s: flops around it at %.3f ns, clock pin at %.3f ns" [$sram getName] \
     [expr {$local + $flop_mean - $mean_before}] [arrival [clock_pin $sram]]]
 }
+
+# SRAM INPUT HOLD
+# The SRAM data and address inputs need up to 1.03 ns of hold. Each such pin with setup to spare gets a
+# delay cell of its own beside the pin, so that the delay never sits on the driver's other loads: the
+# repair after the tree had put a 1.1 ns cell on set_word, which also feeds the ingest, and that path then
+# missed setup. Pins with less than 2 ns of setup slack are left to the repair.
+set hold_cells 0
+foreach sram $srams {
+  set middle [expr {([[$sram getBBox] yMin] + [[$sram getBBox] yMax]) / 2}]
+  foreach iterm [$sram getITerms] {
+    if {![regexp {^A_(DIN|ADDR)} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack < 2.0} continue
+    lassign [center_um $iterm] x y
+    set outward [expr {[lindex [$iterm getAvgXY] 2] < $middle ? -6.0 : 6.0}]
+    set name sram_hold_$hold_cells
+    set output [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    add_cell sg13g2_dlygate4sd3_1 $name $x [expr {$y + $outward}] $net $output
+    $iterm connect $output
+    incr hold_cells
+  }
+}
+update_arrivals
+puts "SRAM input hold: $hold_cells delay cells"
