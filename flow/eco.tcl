@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+source flow/clock_balance.tcl
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 set test_ports [get_ports scan_en]
