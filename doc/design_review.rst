@@ -25,8 +25,8 @@ review are listed as S1 to S4.
      - A Metal5 strap over every Metal1 rail, joined by via stacks at a fixed
        interval.
      - ``check_power_grid`` on both nets at the tile floorplan in CI; sign-off
-       grid and ir at the tile. Runs tile-route-4 and top-route-3 pass grid, and
-       their static drop is 0.324% (tile) and 0.768% (top).
+       grid and ir at the tile. Runs tile-route-5 and top-route-7 pass grid, and
+       their static drop is 0.261% (tile) and 0.415% (top).
    * - R2
      - SRAM inputs need 1.03 ns (``A_DIN``) and 0.86 ns (``A_ADDR``) of hold at
        the slow corner. A scan flop at the same clock arrival misses by 0.69 ns
@@ -37,7 +37,10 @@ review are listed as S1 to S4.
      - Hold at both corners to every SRAM pin after the clock tree; the flat
        insertion and skew script with SRAM clock pins included. Run top-route-3
        meets hold at both corners (+0.019 ns at fast) with the SRAM clock pins at
-       4.03 to 4.51 ns, but the flat skew is 0.944 ns, so it stays open.
+       4.03 to 4.51 ns, but the flat skew is 0.944 ns, so it stays open. Since
+       commit 4045317 each SRAM data and address pin with setup to spare gets its
+       own delay cell at the clock-tree stage (807 in run top-route-7), and the
+       ECO balances the SRAM clock pins on the extracted tree (run top-route-8).
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -53,9 +56,10 @@ review are listed as S1 to S4.
        (specification, section Floorplan), run top-route-3 routes with no
        overflow and every channel at 60% or less (worst: band 255 of 428 tracks,
        gap 110 of 184). The first route of the frozen RTL (run top-route-4)
-       has the gap at 64% and 66% beside the north corner-turn and weight SRAMs,
-       so the item stays open, and the field's long nets still miss setup after
-       extraction.
+       has the gap at 64% and 66% beside the north corner-turn and weight SRAMs.
+       The gap is now 50.4 um (206 tracks) at the same outline, the east margin
+       giving up 5.28 um, and run top-route-7 has every channel at 58% or less
+       (worst: band 233 of 428, gap 120 of 206 beside the weight SRAM).
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.

@@ -511,16 +511,18 @@ ingest pairs, we first estimated about 160 wires across the largest SRAM. The
 global route counts more: up to 255 nets pass an SRAM in the band and 110 in
 the gap (run top-route-3). With a band of 70 um and a gap of 25 um that was up to
 83% and 95% of their Metal2 and Metal4 tracks. The band is therefore 110 um wide
-(428 tracks) and the gap 45 um (184 tracks), which brings every channel to 60%
-or less of its raw tracks, the budget of the floorplan.
+(428 tracks). The gap was first widened to 45 um (184 tracks) and reached 66% in
+run top-route-4, so it is now 50.4 um (206 tracks), taken from the east margin
+at the same outline. That brings every channel to 60% or less of its raw
+tracks, the budget of the floorplan (run top-route-7).
 
 =================================  ====  ======  ===
 channel at the SRAM's middle       nets  tracks  use
 =================================  ====  ======  ===
-band, ``u_ingest.u_sram3``         255   428     60%
-band, ``u_corner_turn.u_sram_n0``  228   428     53%
-gap, ``u_corner_turn.u_sram_n1``   110   184     60%
-gap, ``u_weight_store.u_sram``     110   184     60%
+band, ``u_ingest.u_sram3``         233   428     54%
+band, ``u_weight_store.u_sram``    215   428     50%
+gap, ``u_corner_turn.u_sram_n1``   109   206     53%
+gap, ``u_weight_store.u_sram``     120   206     58%
 =================================  ====  ======  ===
 
 Sizes
@@ -540,7 +542,7 @@ top cells of its own                15,000          27,041, 5,470 flops         
 tile core                           760 x 800 um    856.80 x 858.06 um              862.08 x 861.84 um, 58.0% at the floorplan
 tile die                                            872.16 x 873.18 um              877.44 x 876.96 um
 die                                 2,490 x 1,915   2,694.24 x 2,072.70 um          2,764.80 x 2,126.88 um (1.300:1)
-west field                          about 880 um    879.84 um                       939.84 um (SRAMs are 784.48 um wide)
+west field                          about 880 um    879.84 um                       945.12 um (SRAMs are 784.48 um wide)
 SRAM column height                  1,109 um        1,109 um                        8 x 64.36 + 5 x 118.78 = 1,109 um
 spine height between tile rows      about 285 um    296.1 um                        342.72 um
 plain channel between tile columns  40 um max       39.84 um                        39.84 um
@@ -573,6 +575,11 @@ tiles, which are taken off the clock first:
   the delay line, feeds one buffer beside each tile clock pin. The tile pins are
   early by the tile's own insertion (1.33 ns in the routed tile), so the tiles'
   flops see the clock with the top's.
+- The estimate of the tree's wires is not the extracted tree: branches that run
+  along an SRAM edge on Metal2 and Metal3 came out up to 0.5 ns later. The ECO
+  therefore measures every branch and SRAM clock pin on the extracted parasitics
+  and moves it towards the target by removing or adding a delay stage in front
+  of its buffer.
 
 RTL freeze
 ----------

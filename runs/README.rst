@@ -151,3 +151,53 @@ A record of each run is beside this file.
      - 0
      - not run
      - not recorded
+   * - `tile-route-5 <tile-route-5.rst>`_
+     - 2f9d81d
+     - tile
+     - GDS, sign-off (PASS)
+     - +0.107
+     - 0
+     - +0.088 (fast)
+     - 0
+     - 0
+     - 520,101
+   * - `top-route-5 <top-route-5.rst>`_
+     - 2f9d81d
+     - top
+     - GDS after ECO
+     - -0.285 (6_final), -4.923 (7_final)
+     - -1.10, -419.5
+     - -0.219, -0.008 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-6 <top-route-6.rst>`_
+     - aa1972b
+     - top
+     - 6_final, stopped at the ECO
+     - -1.238
+     - -12.5
+     - -0.144 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-7 <top-route-7.rst>`_
+     - 4045317
+     - top
+     - GDS after ECO, sign-off
+     - -0.139
+     - -0.222
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 787,241
+   * - `top-route-8 <top-route-8.rst>`_
+     - ff17362
+     - top
+     - GDS after ECO with clock balance, sign-off
+     - -0.367
+     - -0.699
+     - +0.000 (fast)
+     - 0
+     - 0
+     - 788,943

@@ -8,107 +8,92 @@ place, and forms four beams and the full correlation matrix of every channel.
 The top `bfc_top` holds the 13 SRAMs, ingest, flagger, corner turn and output
 logic; the partition `bfc_tile` is hardened once and placed four times.
 
-![Routed top](runs/top-route-3.png)
+![Routed top](runs/top-route-8.png)
 
-*Routed top after its ECO, run top-route-3: the SRAM column on the west with the
-vertical band along the edge and the gap beside the tiles, the four tiles (Metal5
-straps) and the spine between the tile rows.*
+*Routed top after its ECO, run top-route-8: the SRAM column on the west with the
+vertical band along the edge (Metal4) and the gap beside the tiles, the four
+tiles and the spine between the tile rows (Metal5).*
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run. The tile of the frozen RTL (run tile-route-4) misses only
-setup, by 0.084 ns on three pin registers. The top (run top-route-3) misses
-setup by 1.342 ns after an ECO on its field's long nets, and also fails slew at
-the SRAM pins, one antenna net, one DRC marker, the gate simulation and, among
-the project's own checks, clock skew and spine net length. The RTL is frozen as
-of commit d45628a, its last change. The outline that follows from it is
-2,764.80 x 2,126.88 um (1.300:1).
+The design is **not signed off**. The tile is: its clean rebuild (run
+tile-route-5, commit 2f9d81d) gives SIGNOFF PASS with 27 checks, and no tile
+input has changed since. The top (run top-route-8, commit ff17362, on that tile)
+passes 27 checks of its whole sign-off, DRC, LVS, antenna, gate simulation,
+equivalence, IR drop, power and levels among them, and leaves setup open by
+0.367 ns on three endpoints and a few electrical pins. Among the project's own
+checks, the flat clock skew and the spine net length still miss. The RTL is
+frozen as of commit d45628a. The outline is 2,764.80 x 2,126.88 um (1.300:1).
 
-The tile figures below come from tile-route-4 (commit 6b0ded4). The top was
-built at commit 948718d on the tile of tile-route-3, the run before it, and
-finished by the ECO of commit a12dee2; its figures and those of the flat checks
-come from that build. The records are in `runs/`, the sign-off figures in
-`runs/signoff.csv`.
+The top was built stage by stage with `make` (synthesis to placement, clock
+tree to 6_final, and the ECO and 7_final in a build of their own), not by one
+`make signoff` run. Every stage's inputs are those of commit ff17362. The
+records are in `runs/`, the sign-off figures in `runs/signoff.csv`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sample-set interval | 4 cycles | 4 | tile-route-4 bench, 6b0ded4 |
-| beam latency, read to second beat | 12 cycles max | 12 | tile-route-4 bench, 6b0ded4 |
-| tile cells (synthesis, no buffers or ties) | 16,500 estimated | 22,891 | tile-route-4, 6b0ded4 |
-| top cells of its own | 15,000 estimated | 27,423 | top-route-3, 948718d |
-| tile setup WNS, slow corner, OCV, extracted | 0 | -0.084 ns (3 endpoints) | tile-route-4, 6b0ded4 |
-| tile hold WNS, fast corner | 0 | +0.030 ns | tile-route-4, 6b0ded4 |
-| top setup WNS, slow corner, OCV, extracted | 0 | -1.342 ns (22 endpoints, tns -9.27 ns) | top-route-3, a12dee2 |
-| top hold WNS, fast corner | 0 | +0.019 ns | top-route-3, a12dee2 |
-| flat timing, both levels' netlists and parasitics | 0 | func slow -1.342 ns; func fast, shift slow and fast pass | top-route-3 with tile-route-3 |
-| outline | 1.3:1 | 2,764.80 x 2,126.88 um at freeze; top-route-3 was built at 2,776.32 x 2,135.70 um | floorplan of the frozen RTL; top-route-3 |
-| tile utilization at floorplan | 58% | 58.0% | tile-route-4, 6b0ded4 |
-| plain channel between tiles | 40 um max | 39.84 um | top-route-3 |
-| field channels, vertical tracks used | 60% max | 60% at most (band and gap); gap 66% in top-route-4 | top-route-3; top-route-4 |
-| compute-clock insertion | 5.1 ns max | 4.027 to 4.971 ns | flat script, top-route-3 |
-| compute-clock skew | 0.7 ns max | 0.944 ns (top flops alone 0.885 ns) | flat script, top-route-3 |
-| static IR drop, tile | 1.5% | 0.324% | tile-route-4, 6b0ded4 |
-| static IR drop, top | 1.5% | 0.768% | top-route-3 |
-| tile DRC, LVS | clean | 0 markers, LVS passes | tile-route-4, 6b0ded4 |
-| top DRC, LVS | clean | 1 marker (Metal2 space M2.b), LVS passes | top-route-3 |
-| spine net length | 1.3 x Manhattan | 231 of 1,328 connections over (short feed nets through hold cells, worst 10.0) | top-route-3 |
-| one tile abstract for four instances | yes | passes on the final top | top-route-3 |
-| power, workload | | tile 16.3 mW; top 129.4 mW with four tiles of 16.5 mW | tile-route-4; top-route-3 |
+| sample-set interval | 4 cycles | 4 | tile-route-5 and top-route-8 bench |
+| beam latency, read to second beat | 12 cycles max | 12 | tile-route-5 and top-route-8 bench |
+| tile cells (synthesis, no buffers or ties) | 16,500 estimated | 22,891 | tile-route-5, 2f9d81d |
+| top cells of its own | 15,000 estimated | 27,419 | top-route-8, ff17362 |
+| tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | tile-route-5, 2f9d81d |
+| tile hold WNS, fast corner | 0 | +0.088 ns | tile-route-5, 2f9d81d |
+| top setup WNS, slow corner, OCV, extracted | 0 | -0.367 ns (3 endpoints, tns -0.699 ns) | top-route-8, ff17362 |
+| top hold WNS, both corners | 0 | +0.000 ns (fast), +0.035 ns (slow) | top-route-8, ff17362 |
+| flat timing, both levels' netlists and parasitics | 0 | func slow -0.367 ns (the top paths above); func fast, shift slow and shift fast pass (hold +0.000 ns at fast) | top-route-8 with tile-route-5 |
+| outline | 1.3:1 | 2,764.80 x 2,126.88 um | top-route-8 |
+| tile utilization at floorplan | 58% | 58.0% | tile-route-5 |
+| plain channel between tiles | 40 um max | 39.84 um | top-route-8 |
+| field channels, vertical tracks used | 60% max | 58% at most (gap 120 of 206 tracks) | top-route-7 global route, the route of top-route-8 |
+| compute-clock insertion | 5.1 ns max | 4.221 to 5.038 ns; port registers 4.440 to 4.750 ns, inside the 4.4 to 5.1 ns window | flat script, top-route-8 |
+| compute-clock skew | 0.7 ns max | 0.817 ns (top flops 0.793 ns, SRAMs 0.465 ns, each tile 0.246 ns) | flat script, top-route-8 |
+| static IR drop, tile | 1.5% | 0.261% | tile-route-5 |
+| static IR drop, top | 1.5% | 0.415% | top-route-8 |
+| tile DRC, LVS | clean | clean, LVS passes | tile-route-5 |
+| top DRC, LVS, antenna | clean | clean, LVS passes | top-route-8 |
+| spine net length | 1.3 x Manhattan | 52 of 1,328 connections over (worst 2.31, 57.9 um for 25.1 um) | top-route-8 |
+| one tile abstract for four instances | yes | passes on the final top | top-route-8 |
+| power, workload | | tile 16.5 mW; top 130.9 mW with its four tiles | tile-route-5; top-route-8 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design-review documents; the
-reference model and its self-test; the RTL of every unit at full size, now
-frozen; the self-checking testbench (10 runs, all passing, with the sustained
-workload's figures); coverage (100% of lines and branches at both levels) and
-the mutant bars at both levels (top 93% and 95%, tile 100% and 90%); the
-simulation at `MAC_UNITS` = 10; the flow from synthesis to GDS at both levels,
-with scan stitched per clock domain, the tile's tree and the top's designed
-tree, antenna repair, fill and an ECO stage; the hand-off views of the tile; the
-project's checks that pass: the floorplan check and the SRAM-pin reset query on
-the placed levels, the four-state reset simulation on the synthesized netlists,
-and the scan flush of every chain and the tile-abstract check on the final
-databases; the field's routing budget in top-route-3 (review R3).
+reference model and its self-test; the RTL of every unit at full size, frozen;
+the self-checking testbench with the sustained workload's figures; coverage
+(100% of lines and branches at both levels) and the mutant bars (top 93% and
+95%, tile 100% and 90%); the tile's sign-off (SIGNOFF PASS, tile-route-5); the
+flow from synthesis to GDS at both levels with scan, the tile's tree, the top's
+designed tree, antenna repair, fill and the ECO stage with its clock balance;
+the hand-off views of both levels from `make views`; at the top, DRC, LVS,
+antenna, gate simulation, equivalence, crossings, grid and IR drop; the field's
+routing budget (review R3); the project's floorplan check, SRAM-pin reset query,
+four-state reset simulation, scan flush of every chain and tile-abstract check.
 
 Open, each with its figure in `signoff/pending`:
 
-- Tile setup, -0.084 ns on three pin registers behind a 0.75 ns hold delay cell
-  that the repair after the tree inserted (tile-route-4).
-- Top setup, -1.342 ns after the ECO, on long field nets from the corner turn to
-  the ingest's power registers and in the flagger's field selects. The
-  global-route estimate is about 2 ns optimistic on these nets, and the ECO's
-  repair could size but not buffer (top-route-3).
-- Top slew and capacitance: 168 pins over at slow, worst 2.15 ns at an SRAM
-  address pin against 0.6 ns, and 13 SRAM outputs over 64 fF; five gated clock
-  roots drive 16 loads (the clock-stage fix that tile-route-4 carries has not
-  run on the top).
-- Top antenna: one net (`u_ingest.address[11]`, ratio 311 against 200).
-- Top DRC: one Metal2 spacing marker (M2.b) at (2283.36, 1164.91) um.
-- Top gate simulation: every run from seed 1 stopped at the tile's
-  sample-interval assertion, which fired during reset. The assertion is now held
-  off during reset (commit d45628a); the top's gate simulation has not run again.
-- Compute-clock skew 0.944 ns against 0.7 ns, and the port registers at 4.22 to
-  4.68 ns against the 4.4 to 5.1 ns window that the top's tree aims at.
-- Spine net length: 231 of 1,328 connections exceed 1.3 times their Manhattan
-  length, nearly all short feed nets that detour through a hold delay cell.
-- The top of top-route-3 holds the tile of tile-route-3, not the frozen tile,
-  so the top's `levels` check cannot pass until both are rebuilt together.
-- `make signoff` (a clean rebuild of both levels with the ECO and every check)
-  has not run end to end. A first build of the frozen RTL's top reached -0.089 ns
-  after the repair at global route (against -0.573 ns in top-route-3) and then
-  crashed in `remove_buffers` (signal 11 in the global router). The route stage
-  no longer removes buffers after global routing; with that change the build
-  (top-route-4) reached -1.428 ns after its first detailed route and was stopped
-  there at landing, with 40 antenna nets unrepaired and no ECO.
-- In top-route-4 the gap beside the tiles reaches 64% and 66% of its tracks at
-  the north corner-turn and weight SRAMs, over the budget of 60% that
-  top-route-3 met.
+- Top setup, -0.367 ns on three endpoints from the corner turn's set word to
+  the squared-power registers of one ingest pair. The path has an
+  `sg13g2_o21ai_1`, which has no larger size, driving about 1 mm of field wire,
+  and the ECO's repair can size but not buffer on extracted parasitics. The ECO
+  without the clock balance left -0.139 ns on two endpoints (top-route-7).
+- Top electrical: one net over its slew limit (2.671 ns against 2.507 ns), three
+  pins over 300 fF, and the beat gate's clock root and its twin at 16 loads each.
+  The clock stage splits a buffer with too many loads only once, and this root
+  had 32.
+- Compute-clock skew, 0.817 ns against 0.7 ns, measured flat from the weight
+  SRAM's clock pin (4.221 ns) to the ingest's read registers (5.038 ns). The
+  insertion cap and the port-register window are met. The ECO's balance on the extracted tree leaves the ingest's read-gate branches
+  latest, since they carry no delay stage to remove, and 21 branches of free
+  flops have no buffer of their own to move.
+- Spine net length: 52 of 1,328 connections exceed 1.3 times their Manhattan
+  length, all short (16 to 45 um), mostly return nets through one buffer and
+  feed nets with a jog at the tile pin.
+- Flat timing: func at slow misses setup by 0.367 ns on the top paths above, since no tile path misses; func at fast and shift at both corners pass.
+- `make signoff` has not run end to end in one go (see above).
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
   reset); both differ only before the first clock edge of a reset, which the
-  top's synchronizer always provides. Three top mutants survive (14, 15, 104),
-  analysed in the last landing: order-free, equivalent by analysis, and an
-  illegal sub-cycle reset.
+  top's synchronizer always provides. Three top mutants survive (14, 15, 104):
+  order-free, equivalent by analysis, and an illegal sub-cycle reset.
 
 ## Layout of the repository
 
