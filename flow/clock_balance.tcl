@@ -154,3 +154,40 @@ foreach sram [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13
   incr moved [move_branch $buffer $offset clk_balance_delay_[incr index]]
 }
 puts "Clock balance: $moved stages removed or added, $unmoved branches off target without a buffer of their own"
+
+# CLOCK FANOUT
+# The tree stage splits a buffer with more than eight loads once, and a gated root with 32 loads kept 16
+# on each half. Each such buffer gets twins beside it until none drives more than eight.
+set split 1
+while {$split} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $clock_cluster_size} continue
+    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]} }} $axis] $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set name [$inst getName]_split
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+      incr x [lindex [$iterm getAvgXY] 1]
+      incr y [lindex [$iterm getAvgXY] 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $net
+    puts "$name takes [llength $moved] of the [llength $loads] loads of [$inst getName]"
+    set split 1
+  }
+}

@@ -41,7 +41,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 source flow/clock_balance.tcl
-repair_design -match_cell_footprint
+# A few nets ended just over their slew and capacitance limits after the first ECO, so the repair keeps
+# a margin here.
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }

@@ -201,3 +201,13 @@ A record of each run is beside this file.
      - 0
      - 0
      - 788,943
+   * - `top-route-9 <top-route-9.rst>`_
+     - after f8feed9
+     - top
+     - ECO and 7_final report, no sign-off
+     - -0.380
+     - -0.727
+     - +0.000 (fast)
+     - 0
+     - not run
+     - not recorded

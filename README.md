@@ -79,7 +79,10 @@ Open, each with its figure in `signoff/pending`:
 - Top electrical: one net over its slew limit (2.671 ns against 2.507 ns), three
   pins over 300 fF, and the beat gate's clock root and its twin at 16 loads each.
   The clock stage splits a buffer with too many loads only once, and this root
-  had 32.
+  had 32. The ECO now splits such buffers until none drives more than eight;
+  run top-route-9 shows the fanout misses gone in the flow's own report, but it
+  had no sign-off run, and its setup (-0.380 ns) and its slew and capacitance
+  pins are as before.
 - Compute-clock skew, 0.817 ns against 0.7 ns, measured flat from the weight
   SRAM's clock pin (4.221 ns) to the ingest's read registers (5.038 ns). The
   insertion cap and the port-register window are met. The ECO's balance on the extracted tree leaves the ingest's read-gate branches
