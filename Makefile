@@ -6,7 +6,7 @@ export THREADS
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 FLOW := flow/common.tcl flow/settings.tcl
-TOP_FLOW := $(FLOW) flow/top_settings.tcl
+TOP_FLOW := $(FLOW) flow/top_settings.tcl flow/spine.tcl
 
 .PHONY: all tile top tile-views views signoff check-floorplan clean-tile clean-top FORCE
 .DEFAULT_GOAL := all
@@ -71,7 +71,7 @@ $(eval $(call stage,bfc_tile,report_place,reports/3_place_summary.txt, STAGE=3_p
   flow/report.tcl flow/image.py $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
 
 $(eval $(call stage,bfc_tile,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
-  flow/clock_tree.tcl flow/repair.tcl flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
+  flow/clock_tree.tcl flow/clock_procs.tcl flow/repair.tcl flow/clock_report.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/3_place.odb))
 $(eval $(call stage,bfc_tile,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
   flow/route.tcl flow/repair.tcl $(FLOW) $(TILE_SDC) build/bfc_tile/4_cts.odb))
 $(eval $(call stage,bfc_tile,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
@@ -111,7 +111,7 @@ $(eval $(call stage,bfc_top,report_place,reports/3_place_summary.txt, STAGE=3_pl
   flow/report.tcl flow/image.py $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
 
 $(eval $(call stage,bfc_top,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
-  flow/clock_tree.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
+  flow/clock_tree.tcl flow/clock_procs.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
   flow/route.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
@@ -121,7 +121,7 @@ $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
 # ECO on the routed top: slew, setup and hold repaired on the extracted parasitics, the changed nets routed
 # again, and the level finished once more as 7_final
 $(eval $(call stage,bfc_top,eco,5_2_eco.odb, $(OPENROAD) flow/eco.tcl, \
-  flow/eco.tcl flow/clock_balance.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
+  flow/eco.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,eco_final,7_final.gds, FINISH_IN=5_2_eco FINISH_OUT=7_final $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_2_eco.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))

@@ -78,12 +78,16 @@ set_output_delay {*}$fabric -max $fabric_scan [get_ports scan_out_fabric]
 set_output_delay {*}$fabric -min 0.0 [get_ports scan_out_fabric]
 
 # CROSSINGS
-# Every crossing between clk and fabric_clk, and every path from a reset input, is bounded by
-# one period of its destination clock with clock latency ignored, and has no hold check. The bounds are the
-# same in both modes. The Gray pointers are named by their synchronizers, because synthesis merges the top
-# bit of each Gray count with its binary count.
+# Every crossing between clk and fabric_clk, and every path from a reset input, is bounded by one period
+# of its destination clock with clock latency ignored, and has no hold check. The Gray pointers are bounded
+# more tightly, below. The bounds are the same in both modes. The Gray pointers are named by their
+# synchronizers, because synthesis merges the top bit of each Gray count with its binary count.
 set to_compute 7.2727
 set to_fabric 10.0
+
+# A Gray pointer's bits must not skew by a whole period of the source, or two increments could be seen at
+# once. Each pointer is therefore bounded by the shorter of its two periods, not by its destination's.
+set gray_pointer [expr {min($to_compute, $to_fabric)}]
 
 # Each reset input into its own synchronizer
 set_max_delay $to_compute -ignore_clock_latency -from [get_ports rst_n]
@@ -97,11 +101,11 @@ set_max_delay $to_compute -ignore_clock_latency -from [get_clocks fabric_clk] -t
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_cells u_vis_fifo.u_write_rst_sync.*]
 
 # FIFO write pointer into the fabric domain
-set_max_delay $to_fabric -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_vis_fifo.g_write_sync*.meta*]
+set_max_delay $gray_pointer -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_vis_fifo.g_write_sync*.meta*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_vis_fifo.g_write_sync*.meta*]
 
 # FIFO read pointer into the compute domain
-set_max_delay $to_compute -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_cells u_vis_fifo.g_read_sync*.meta*]
+set_max_delay $gray_pointer -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_cells u_vis_fifo.g_read_sync*.meta*]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_cells u_vis_fifo.g_read_sync*.meta*]
 
 # Write-side reset status into the fabric domain

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/repair.tcl
+source flow/clock_procs.tcl
 
 load_stage 3_place {slow fast}
 routing_layers
@@ -21,37 +22,7 @@ if {$level eq "bfc_tile"} {
 repair_clock_nets
 
 # LEAF FANOUT
-# The tree builder can leave a buffer with more loads than Liberty's fanout limit (a gated root drove 16).
-# Such a buffer gets a twin beside it, and the loads on the far side of their spread move to the twin.
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set output [[$inst findITerm X] getNet]
-  set loads [lmap iterm [$output getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  if {[llength $loads] <= $clock_cluster_size} continue
-  set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
-  set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$wide ? 1 : 2}]
-  set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]} }} $axis] $loads]
-  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-  set name [$inst getName]_twin
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  set twin [odb::dbInst_create $block [$inst getMaster] $name]
-  set x 0
-  set y 0
-  foreach iterm $moved {
-    incr x [lindex [$iterm getAvgXY] 1]
-    incr y [lindex [$iterm getAvgXY] 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-  $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $net
-  puts "$name takes [llength $moved] of the [llength $loads] loads of [$inst getName]"
-}
+split_clock_buffers clkbuf* $clock_cluster_size
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -73,6 +44,7 @@ if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
 set_case_analysis 0 $test_ports
+if {$level eq "bfc_top"} { align_spine }
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering

@@ -21,7 +21,10 @@ set tile_views build/bfc_tile
 
 source flow/settings.tcl
 # The top's own settings follow the shared ones and override a few, so that they are no input of any tile stage
-if {$level eq "bfc_top"} { source flow/top_settings.tcl }
+if {$level eq "bfc_top"} {
+  source flow/top_settings.tcl
+  source flow/spine.tcl
+}
 
 # VIEWS
 proc read_physical {} {

@@ -45,6 +45,62 @@ source flow/clock_balance.tcl
 # a margin here.
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+
+# DRIVER BUFFERS
+# With extracted parasitics loaded, the repair can size and swap but not buffer: a new net has no
+# parasitics to rebuild its tree from, and the resizer stops with RSZ-0075 (makeBufferedNet failed). A
+# weak driver on a long net that still misses setup, slew or capacitance therefore gets a buffer beside
+# it by hand, which takes the long wire.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0 }
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [catch { get_nets -of_objects $pin } nets] || ![llength $nets]} continue
+    dict set candidates [get_full_name $nets] 1
+  }
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  set name [lindex $line 0]
+  if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} continue
+  dict set candidates [get_full_name [get_nets -of_objects $pins]] 1
+}
+set driver_buffers 0
+foreach name [dict keys $candidates] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_span $net] < 150.0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_buf_(8|16)$} [$master getName]]} continue
+  lassign [$driver getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive_$driver_buffers -net_name eco_drive_${driver_buffers}_in
+  incr driver_buffers
+}
+puts "Driver buffers: $driver_buffers on long nets that miss setup, slew or capacitance"
+if {$driver_buffers} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
+}
+
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
 unset_case_analysis $test_ports

@@ -37,6 +37,21 @@ if {$level eq "bfc_top"} {
     incr count
   }
   puts "Tile pin antennas: $count diodes"
+
+  # The chip's wire to an input port is unknown here, and the abstract carries no antenna figures, so each
+  # input port gets a diode beside its pin as well.
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "port_antenna_$count"]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  puts "Input port antennas: $count diodes"
   global_connect
   detailed_placement
   check_placement -verbose
@@ -100,7 +115,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 # Long nets whose slew the placement estimate passed are buffered first, with margin, since the
 # extracted wires of the routed top came out slower still.
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin -match_cell_footprint
 # The chains of repair buffers are not removed here: remove_buffers on a globally routed design crashed
 # OpenROAD (signal 11 in GlobalRouter::removeNet), so the second pass only sizes, swaps and clones.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
@@ -111,6 +126,7 @@ unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
 set_case_analysis 0 $test_ports
 global_route -start_incremental
+if {$level eq "bfc_top"} { align_spine }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt
 global_connect

@@ -27,9 +27,11 @@ set clock_cluster_diameter 150
 set clock_buffer_distance 200             ;# at 300 a gated root drove 16 buffers
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
 
-# REPAIR AFTER THE TREE
+# REPAIR
+set place_repair_margin 0                 ;# slew and capacitance, percent
+set route_repair_margin 20                ;# the routed level's extracted wires came out slower
 set setup_margin 0.05
-set hold_margin 0.05
+set hold_margin 0.05                      ;# ns, at both corners
 
 # ROUTING
 set signal_layers Metal2-Metal4

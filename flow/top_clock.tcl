@@ -19,53 +19,19 @@ foreach corner $::timing_corners {
   set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}]
 }
 
+source flow/clock_procs.tcl
+
 set clock_net [[$block findBTerm clk] getNet]
 set tiles [macro_insts bfc_tile]
 set srams [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13_1P_256x64_*]]
 set plan [top_plan]
 set spine_middle [expr {([dict get $plan spine_bottom] + [dict get $plan spine_top]) / 2}]
 
-proc clock_pin {inst} {
-  set iterm [$inst findITerm A_CLK]
-  if {$iterm eq "NULL"} { set iterm [$inst findITerm clk] }
-  return $iterm
-}
-
-proc center_um {object} {
-  set box [$object getBBox]
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Slow-corner arrival of the rising clock at a pin, in ns
-proc arrival {iterm} {
-  set pin [sta::find_pin [$iterm getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times clk slow]} { error "no clock reaches [$iterm getName]" }
-  expr {[dict get $times clk slow] * 1e9}
-}
-
-proc mean_arrival {iterms} {
-  set times [lmap iterm $iterms { arrival $iterm }]
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
 # New cells are legalized first, since a delay stage that moves 100 um is no longer the delay it was.
 proc update_arrivals {} {
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-}
-
-# Instances take the name given and their output nets that name with _out, since a Verilog netlist can't
-# hold a net and an instance of one name.
-proc add_cell {master name x y input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  return $inst
 }
 
 # A new cell between a net and all of its loads
@@ -77,23 +43,6 @@ proc insert_before_loads {net master name x y} {
     $iterm connect $output
   }
   add_cell $master $name $x $y $net $output
-}
-
-# One stage between a pin and its net, sized to the delay that is missing. Stages go in front of buffers
-# only, so that no clock pin sees a delay cell's slow edge.
-proc delay_pin {iterm gap name x y} {
-  if {$gap > 0.45} {
-    set master sg13g2_dlygate4sd3_1
-  } elseif {$gap > 0.2} {
-    set master sg13g2_dlygate4sd1_1
-  } else {
-    set master sg13g2_buf_4
-  }
-  set net [$iterm getNet]
-  set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
-  $iterm disconnect
-  add_cell $master $name $x $y $net $output
-  $iterm connect $output
 }
 
 # A buffer from a tap net to a pin, or, where the pin has one already, that buffer moved to the tap
@@ -154,26 +103,35 @@ proc best_tap {taps x y wanted} {
   return $best
 }
 
-# The clock gate above a flop, or "" for a flop on the free tree
-proc gate_of {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { return $inst }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-}
-
 # MACROS OFF THE CLOCK
 foreach inst [concat $tiles $srams] { [clock_pin $inst] disconnect }
 
 # REGISTER TREE
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
+split_clock_buffers clkbuf* $clock_cluster_size
+
+# GATES BESIDE THEIR SUBTREES
+# The placer puts a clock gate between its enable and its registers, and the tree builder roots the gated
+# subtree among the registers. The gate, an sg13g2_slgcp_1 with no larger size, then drove up to 300 um
+# to that root, 0.2 ns on the estimate and 0.5 ns once extracted. Each gate moves beside the root buffers
+# that it drives, and its enable takes the long wire instead.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set roots [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm getInst
+  }]
+  if {![llength $roots] || [llength [lsearch -all -inline -not [lmap root $roots { [$root getMaster] getName }] sg13g2_buf_*]]} continue
+  set xs [lmap root $roots { lindex [$root getLocation] 0 }]
+  set ys [lmap root $roots { lindex [$root getLocation] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation $x $y
+  incr moved_gates
+}
+puts "Clock gates moved beside their subtrees: $moved_gates"
 update_arrivals
 set compute_flops {}
 foreach inst [$block getInsts] {
@@ -186,8 +144,10 @@ puts [format "Register tree: %d flops, mean arrival %.3f ns" [llength $compute_f
 # BRANCH BALANCE
 # The tree builder balances its branches only coarsely: behind clock gates, and where SRAMs keep its
 # buffers away, whole branches came out 0.5 ns late. Every branch, a clock gate's or a leaf buffer's of
-# the free tree, is brought up to the latest one by delay stages in front of it, and the delay line that
-# follows takes the difference off the whole tree.
+# the free tree, gets a buffer of its own and is brought up to $branch_reserve past the latest one by delay
+# stages in front of that buffer, and the delay line that follows takes the difference off the whole tree.
+# The reserve leaves every branch a stage that the ECO's balance can take out where extraction finds the
+# branch late, and the buffer gives it a place to add one where the branch is early.
 # A branch is named by the pin that its delay goes in front of: a gate's clock pin, or the net of the
 # leaf buffer that drives the free flops.
 proc branch_of {iterm} {
@@ -196,20 +156,20 @@ proc branch_of {iterm} {
   return [$iterm getNet]
 }
 
-# The target is the latest branch before any delay goes in, since each stage also shifts its neighbours a
-# little and a moving target kept adding stages.
+# The target is fixed before any delay goes in, since each stage also shifts its neighbours a little and
+# a moving target kept adding stages.
 set branch_index 0
-set latest ""
+set target ""
 for {set round 0} {$round < 4} {incr round} {
   set groups {}
   foreach iterm $compute_flops { dict lappend groups [branch_of $iterm] $iterm }
   set means {}
   dict for {branch flops} $groups { dict set means $branch [mean_arrival $flops] }
-  if {$latest eq ""} { set latest [tcl::mathfunc::max {*}[dict values $means]] }
+  if {$target eq ""} { set target [expr {[tcl::mathfunc::max {*}[dict values $means]] + $branch_reserve}] }
   set delayed 0
   dict for {branch mean} $means {
-    set gap [expr {$latest - 0.04 - $mean}]
-    if {$gap < 0.08} continue
+    set gap [expr {$target - $mean}]
+    if {$round > 0 && $gap < 0.08} continue
     incr branch_index
     if {[string match *dbITerm* $branch]} {
       # A gate's clock pin keeps a buffer's sharp edge: the stage goes in front of a buffer beside it.
@@ -218,6 +178,8 @@ for {set round 0} {$round < 4} {incr round} {
       if {$driver eq "NULL" || ![string match clk_tap_* [[$driver getInst] getName]]} {
         tap_pin $branch [$branch getNet] clk_tap_$branch_index [expr {$x - 4}] $y
         set driver [[$branch getNet] getFirstOutput]
+        set gap [expr {$gap - 0.12}]
+        if {$gap < 0.08} { incr delayed; continue }
       }
     } else {
       # Free flops get a buffer of their own, so that the gates and buffers that share their leaf keep

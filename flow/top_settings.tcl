@@ -19,9 +19,16 @@ set top_pin_offset 13.6
 
 # CLOCK TREE
 set top_clock_insertion 4.65         ;# mean at the top's flops, slow corner
+set branch_reserve 0.25              ;# delay in front of every branch that the ECO's balance may take out
 set sram_clock_lead 0.30
 set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
 set clock_trunk_spacing 250.0
+
+# REPAIR
+# Three repair buffers of the field ended 1 to 5% over 300 fF once extracted, after a 20% margin at global
+# route, so the top keeps more margin and starts it at placement.
+set place_repair_margin 20
+set route_repair_margin 30
 
 # PINS
 set pin_layer Metal3

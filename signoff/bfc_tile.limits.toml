@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.22]
+
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"        # frozen at RTL freeze: 877.44 x 876.96 um, 58% utilization at the floorplan
+max = 769480

@@ -82,3 +82,7 @@ max = 4
 [[goal]]
 figure = "bench_beam_latency_cycles"   # corner-turn read to beam output
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: 2,764.80 x 2,126.88 um, 1.3:1
+max = 5880400
