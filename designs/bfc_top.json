@@ -69,7 +69,8 @@
       "+case=framing",
       "+case=backpressure",
       "+case=arithmetic",
-      "+case=reset_weights"
+      "+case=reset_weights",
+      "+case=reset_midtraffic"
     ],
     "timescale": "1ns/1ps"
   },

@@ -100,6 +100,27 @@ Ports, stream formats, configuration beats, the outcome of requests that meet
 and the behaviour around each reset are given in the gudja-bfc interface
 document. This specification gives the core's internal schedules.
 
+Reset values
+------------
+
+Each reset clears the outputs of its own domain asynchronously. Wherever the
+reset input falls between two clock edges, the outputs below are at their reset
+values at once, before the next edge of that domain's clock. They stay there
+while the domain is in reset and until the domain next loads them after release
+(the first beat of a stream, the first partial beam or drain request of a tile).
+The outputs of the other domain do not change when a reset falls.
+
+==============================================================  =====================  =====
+output                                                          reset                  value
+==============================================================  =====================  =====
+``m_axis_beam_tvalid``, ``_tlast``, ``_tuser``, ``_tdata``      ``rst_n``              0
+``m_axis_vis_tvalid``, ``_tlast``, ``_tuser``, ``_tdata``       ``fabric_rst_n``       0
+tile ``pbeam_valid``, ``pbeam_data``, ``drain_data``            ``rst_n`` of the tile  0
+==============================================================  =====================  =====
+
+``scan_out`` and ``scan_out_fabric`` carry the scan chains and have no reset
+value.
+
 Ingest
 ======
 
@@ -129,6 +150,13 @@ a + 3   sum written to the same address (e2)
 At I = 3 these slots fill every cycle, so no stage can be added to the loop.
 The flagger read at e1 never meets an ingest access, and no SRAM sees more
 than one access in a cycle.
+
+Each SRAM keeps its own copy of its 16 bits of the taken set, loaded at edge
+a + 1 with the corner turn's set word, and its sample terms are registered at
+edge a + 2 beside it. With one shared set word at the corner turn, the terms of
+the SRAMs at the ends of the 1.1 mm column were computed at the far end, and a
+gate drove a millimetre of wire to their registers (run top-route-8, setup
+-0.367 ns).
 
 Flagger
 =======
@@ -429,7 +457,9 @@ write-side reset status to fabric              ``bfc_sync``
 =============================================  =============================================
 
 Each crossing is bounded in timing with a maximum delay of one destination
-period and no hold check.
+period and no hold check. The two Gray pointers are bounded by the shorter of
+their two periods (7.2727 ns) instead: a pointer's bits must not skew by a whole
+source period, or two increments could be in flight at once.
 
 Clocks and modes
 ================
@@ -552,6 +582,144 @@ The die follows from the tile: the field width plus two tile widths, the channel
 and an east margin give the width, and the height is the width over 1.3. The
 rows of tiles sit at the north and south edges, and what is left between them is
 the spine.
+
+The next table counts every cell of both levels by unit. Its figures come from
+a hierarchical synthesis of the current RTL: the flow's synthesis commands with
+the hierarchy kept after mapping, so that each module is mapped on its own and
+counted by ``stat -liberty``. Cells exclude buffers and ties, as above, and the
+area is that of the counted cells. A unit includes its clock gates and SRAM
+wrappers, and ``bfc_top`` itself holds no logic. The current RTL is the frozen
+RTL with one change: the ingest registers its own copy of the sample word at
+each SRAM (128 flops and 8 clock gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 8 12 57
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+     - contents
+   * - ``bfc_stream_rx``
+     - 270
+     - 161
+     - 8,863
+     - 128-bit input register, framing, set counter, interval check
+   * - ``bfc_config``
+     - 83
+     - 33
+     - 1,970
+     - thresholds, bank select, weight-write decode
+   * - ``bfc_ingest``
+     - 7,069
+     - 957
+     - 103,463
+     - read registers of the eight SRAMs (512 flops), power and squared
+       power of 16 inputs with their registers (304 flops), the
+       read-modify-write adders, sample-word copies (128 flops)
+   * - ``bfc_flagger``
+     - 8,399
+     - 1,156
+     - 118,472
+     - four kurtosis engines (564 flops), flag store of 512 flops with its
+       group writes and read select, threshold snapshot
+   * - ``bfc_corner_turn``
+     - 1,395
+     - 552
+     - 34,201
+     - read registers of the four SRAMs (256 flops), set word (128),
+       zeroing and flags, sample-set bus register (144)
+   * - ``bfc_weight_store``
+     - 254
+     - 160
+     - 8,724
+     - fetch schedule, 64-bit write and broadcast registers
+   * - ``bfc_feed``
+     - 448
+     - 439
+     - 21,653
+     - one copy of the 108-bit feed register for each tile (432 flops)
+   * - ``bfc_beam_sum``
+     - 3,144
+     - 684
+     - 56,620
+     - return registers of the four tiles (448 flops), eight four-input
+       16-bit sums, rounding and saturation, beat register
+   * - ``bfc_vis_norm``
+     - 5,076
+     - 416
+     - 64,601
+     - drain schedule and token pipeline, 65-entry reciprocal table, the
+       14 x 17-bit product of each part in two halves, rounding
+   * - ``bfc_vis_fifo``
+     - 3,323
+     - 1,327
+     - 83,725
+     - 16 words of 71 bits (1,136 flops) with their read select, input and
+       output registers, Gray pointers and their synchronizers
+   * - ``bfc_reset_sync`` (2)
+     - 14
+     - 4
+     - 269
+     - compute and fabric reset synchronizers
+   * - top, all units
+     - 29,475
+     - 5,889
+     - 502,560
+     -
+   * - ``bfc_tile_mac`` (8)
+     - 4,843
+     - 144
+     - 50,980
+     - operand select of each slot pair, one complex product of 4-bit
+       samples, product register
+   * - ``bfc_tile_acc`` (8)
+     - 3,648
+     - 1,050
+     - 76,535
+     - 30 accumulators of 35 bits, one shared adder set for each unit
+   * - ``bfc_tile_beam``
+     - 12,705
+     - 1,026
+     - 163,819
+     - 64 multiplies of an 8-bit weight by a 4-bit sample, four-input sums,
+       pending and active weight sets (512 flops), term and output registers
+   * - ``bfc_tile`` logic of its own
+     - 3,743
+     - 1,591
+     - 98,525
+     - pin registers, sample hold, auto squarers and sums, shadow bank
+       (1,130 flops), 34-way drain select, clock gates
+   * - tile, all units
+     - 24,939
+     - 3,811
+     - 389,859
+     -
+
+Five units hold 92% of the top's cells, and the partial beams half of the
+tile's. The reason for each:
+
+- The flagger tests exactly, in integers. Each of its four engines forms S1^2
+  with a serial multiplier and divides by a 33-bit restoring division, about
+  1,600 cells each, and the flag store keeps two frames of 256 flags.
+- The ingest computes the power and its square for 16 inputs in parallel, a
+  7 x 7-bit multiply each, and adds both to the 19-bit and 12-bit fields of
+  the word read back. More than half of its flops register SRAM read data
+  next to the macros, as every SRAM output must be.
+- The normalizer multiplies each part by a 17-bit reciprocal, split in two
+  halves to fit the period, and decodes the 65-entry table in logic.
+- The FIFO holds 16 beats of 71 bits in flops, with a 16-way read select.
+- The beam sum registers all four tiles' 112-bit partial beams at the spine
+  before it adds them.
+- The tile's partial beams need 64 real multiplies per sample, which do not
+  depend on ``MAC_UNITS``, and two weight sets of 256 bits.
+
+The flow's flat synthesis maps each level as one module and shares logic and
+constants across unit boundaries, so its totals are lower. The tile gives
+22,891 cells and 3,809 flops (run tile-route-5, the same tile RTL), 8% below the
+sum of its units. The flow's synthesis of the current top RTL, which no
+numbered run has used yet, gives 27,505 cells and 5,886 flops, 7% below.
 
 Clock tree
 ----------

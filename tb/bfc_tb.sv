@@ -205,6 +205,10 @@ module bfc_tb;
   bit          vis_strict = 1'b1;
   int          vis_blocks_listed = 0;
 
+  // Reset spans whose assertion falls at a percentage of the period rather than with the drive
+  int  reset_phase[int];
+  int  fabric_reset_phase[int];
+
   bit  want_interval = 1'b0;
   bit  want_latency = 1'b0;
   real expect_interval = 0.0;
@@ -390,6 +394,44 @@ module bfc_tb;
     $fclose(fd);
   endfunction
 
+  function automatic bit span_starts(span_t spans[$], int cycle);
+    foreach (spans[i])
+      if (spans[i].start == cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void read_phases(string path);
+    int fd = $fopen(path, "r");
+    string line;
+    int number = 0;
+    if (fd == 0)
+      return;
+    while ($fgets(line, fd) != 0) begin
+      words_t words = split_words(line);
+      bit ok = 1'b0;
+      int start;
+      int percent;
+      number++;
+      if (words.size() == 0 || words[0].getc(0) == 8'd35)
+        continue;
+      if (words.size() == 3 && parse_int(words[1], start) && parse_int(words[2], percent) && start > 0
+          && percent >= 1 && percent <= 99) begin
+        if (words[0] == "rst" && span_starts(reset_spans, start) && !reset_phase.exists(start)) begin
+          reset_phase[start] = percent;
+          ok = 1'b1;
+        end else if (words[0] == "frst" && span_starts(fabric_reset_spans, start)
+                     && !fabric_reset_phase.exists(start)) begin
+          fabric_reset_phase[start] = percent;
+          ok = 1'b1;
+        end
+      end
+      if (!ok)
+        fail($sformatf("%s line %0d not understood", path, number));
+    end
+    $fclose(fd);
+  endfunction
+
   function automatic bit in_spans(span_t spans[$], int cycle);
     foreach (spans[i])
       if (cycle >= spans[i].start && cycle < spans[i].start + spans[i].length)
@@ -438,6 +480,8 @@ module bfc_tb;
   logic driven_user;
   logic driven_last;
 
+  bit  compute_reset_driven = 1'b0;
+
   // Reads predicted from the input framing rules, oldest first
   int  read_cycles[$];
   int  reset_high_run = 0;
@@ -450,7 +494,9 @@ module bfc_tb;
   int  set_cycles[$];
 
   function automatic void drive_compute(int now);
-    rst_n = !in_spans(reset_spans, now);
+    compute_reset_driven = in_spans(reset_spans, now);
+    if (!reset_phase.exists(now))
+      rst_n = !compute_reset_driven;
     if (stim_index < stim_beats.size() && stim_beats[stim_index].cycle == now) begin
       s_axis_tvalid = 1'b1;
       s_axis_tuser = stim_beats[stim_index].user;
@@ -478,7 +524,7 @@ module bfc_tb;
 
   // Framing per the input stream rules: which sets lead to a corner-turn read
   function automatic void track_reads(int now);
-    if (!rst_n) begin
+    if (compute_reset_driven) begin
       reset_high_run = 0;
       hunting = 1'b1;
       last_set_cycle = -1000000;
@@ -572,6 +618,8 @@ module bfc_tb;
     end
 
     // stream rules
+    if (!rst_n && (data !== '0 || last !== 1'b0 || user !== 1'b0))
+      fail($sformatf("beam cycle %0d: %s in reset, expected all zero", now, beat_text(valid, data, last, user)));
     if (!rst_n)
       beam_idle_data = '0;
     else if (valid)
@@ -623,6 +671,7 @@ module bfc_tb;
   logic [63:0] block_data[BLOCK_BEATS];
   int          block_cycles[BLOCK_BEATS];
   bit          any_beat = 1'b0;
+  bit          beat_since_reset = 1'b0;
   bit          lost_owed = 1'b0;
   int          previous_channel = -1;
   int          held_cycles = 0;
@@ -636,7 +685,8 @@ module bfc_tb;
   bit excused = 1'b0;
 
   function automatic void drive_fabric(int now);
-    fabric_rst_n = !in_spans(fabric_reset_spans, now);
+    if (!fabric_reset_phase.exists(now))
+      fabric_rst_n = !in_spans(fabric_reset_spans, now);
     while (ready_index < ready_levels.size() && ready_levels[ready_index].cycle <= now) begin
       m_axis_vis_tready = ready_levels[ready_index].value;
       ready_index++;
@@ -817,9 +867,18 @@ module bfc_tb;
     bit valid = m_axis_vis_tvalid;
     bit ready = m_axis_vis_tready;
 
-    if (!fabric_rst_n) begin
-      if (valid)
+    if (!fabric_rst_n || !beat_since_reset) begin
+      string moment = "in fabric reset";
+      if (fabric_rst_n)
+        moment = "before the first beat after fabric reset";
+      if (valid && !fabric_rst_n)
         fail($sformatf("vis fabric cycle %0d: tvalid high in fabric reset", now));
+      if (!valid && (m_axis_vis_tdata !== '0 || m_axis_vis_tlast !== 1'b0 || m_axis_vis_tuser !== '0))
+        fail($sformatf("vis fabric cycle %0d: tdata %016h tlast %0d tuser %02h %s, expected zero", now,
+                       m_axis_vis_tdata, m_axis_vis_tlast, m_axis_vis_tuser, moment));
+    end
+    if (!fabric_rst_n) begin
+      beat_since_reset = 1'b0;
       if (block_open)
         block_open = 1'b0;
       if (any_beat)
@@ -842,6 +901,8 @@ module bfc_tb;
     hold_last = m_axis_vis_tlast;
     hold_user = m_axis_vis_tuser;
 
+    if (valid)
+      beat_since_reset = 1'b1;
     if (valid && ready)
       take_vis_beat(now);
   endfunction
@@ -857,6 +918,100 @@ module bfc_tb;
     return beam_index == beams.size() && second_due < cycle && read_cycles.size() == 0;
   endfunction
 
+  // RESETS BETWEEN EDGES
+  // A phased reset falls at its percentage of the period in its first cycle. Its domain's
+  // outputs must be zero at once and still zero just before the next edge, and the other
+  // domain's outputs must not move with it.
+  int clk_edges = 0;
+  int fabric_edges = 0;
+  bit compute_asserting = 1'b0;
+  bit fabric_asserting = 1'b0;
+  int phased_resets = 0;
+  int phased_fabric_resets = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(posedge fabric_clk)
+    fabric_edges++;
+
+  function automatic logic [34:0] beam_outputs();
+    return {m_axis_beam_tvalid, m_axis_beam_tlast, m_axis_beam_tuser, m_axis_beam_tdata};
+  endfunction
+
+  function automatic logic [71:0] vis_outputs();
+    return {m_axis_vis_tvalid, m_axis_vis_tlast, m_axis_vis_tuser, m_axis_vis_tdata};
+  endfunction
+
+  function automatic void check_beam_reset(int start, string moment);
+    if (beam_outputs() !== '0)
+      fail($sformatf("rst_n of cycle %0d at %0d%%, %s: beam %s, expected all zero", start, reset_phase[start],
+                     moment, beat_text(m_axis_beam_tvalid, m_axis_beam_tdata, m_axis_beam_tlast,
+                                       m_axis_beam_tuser)));
+  endfunction
+
+  function automatic void check_vis_reset(int start, string moment);
+    if (vis_outputs() !== '0)
+      fail($sformatf("fabric_rst_n of fabric cycle %0d at %0d%%, %s: vis %s, expected all zero", start,
+                     fabric_reset_phase[start], moment,
+                     $sformatf("tvalid %0d tdata %016h tlast %0d tuser %02h", m_axis_vis_tvalid, m_axis_vis_tdata,
+                               m_axis_vis_tlast, m_axis_vis_tuser)));
+  endfunction
+
+  task automatic assert_compute_reset(int start);
+    real edge_ns = $realtime;
+    real next_edge_ns = edge_ns + clk_low_ns + clk_high_ns;
+    compute_asserting = 1'b1;
+    fork
+      begin
+        logic [71:0] vis_before;
+        int fabric_before;
+        #(period_ns * real'(reset_phase[start]) / 100.0);
+        if (m_axis_beam_tvalid !== 1'b1)
+          fail($sformatf("rst_n of cycle %0d at %0d%%: no beam beat on the port as it fell", start,
+                         reset_phase[start]));
+        vis_before = vis_outputs();
+        fabric_before = fabric_edges;
+        rst_n = 1'b0;
+        #1ps;
+        check_beam_reset(start, "as it fell");
+        if (fabric_edges == fabric_before && vis_outputs() !== vis_before)
+          fail($sformatf("rst_n of cycle %0d at %0d%%: vis outputs moved as it fell", start, reset_phase[start]));
+        phased_resets++;
+        compute_asserting = 1'b0;
+        #(next_edge_ns - 0.01 - $realtime);
+        check_beam_reset(start, "before the next edge");
+      end
+    join_none
+  endtask
+
+  task automatic assert_fabric_reset(int start);
+    real edge_ns = $realtime;
+    fabric_asserting = 1'b1;
+    fork
+      begin
+        logic [34:0] beam_before;
+        int clk_before;
+        #(fabric_period_ns * real'(fabric_reset_phase[start]) / 100.0);
+        if (m_axis_vis_tvalid !== 1'b1)
+          fail($sformatf("fabric_rst_n of fabric cycle %0d at %0d%%: no vis beat on the port as it fell", start,
+                         fabric_reset_phase[start]));
+        beam_before = beam_outputs();
+        clk_before = clk_edges;
+        fabric_rst_n = 1'b0;
+        #1ps;
+        check_vis_reset(start, "as it fell");
+        if (clk_edges == clk_before && beam_outputs() !== beam_before)
+          fail($sformatf("fabric_rst_n of fabric cycle %0d at %0d%%: beam outputs moved as it fell", start,
+                         fabric_reset_phase[start]));
+        phased_fabric_resets++;
+        fabric_asserting = 1'b0;
+        #(edge_ns + fabric_period_ns - 0.01 - $realtime);
+        check_vis_reset(start, "before the next edge");
+      end
+    join_none
+  endtask
+
   // STIMULUS AND CHECKS
   real drive_delay_ns;
   real fabric_drive_delay_ns;
@@ -869,10 +1024,14 @@ module bfc_tb;
     forever begin
       @(posedge clk);
       cycle++;
+      if (reset_phase.exists(cycle))
+        assert_compute_reset(cycle);
       #(drive_delay_ns);
       drive_compute(cycle);
       track_reads(cycle);
       @(negedge clk);
+      // a reset due later in this cycle is judged with its outputs
+      wait (!compute_asserting);
       if (cycle >= check_from)
         check_beams(cycle);
     end
@@ -886,9 +1045,12 @@ module bfc_tb;
     forever begin
       @(posedge fabric_clk);
       fabric_cycle++;
+      if (fabric_reset_phase.exists(fabric_cycle))
+        assert_fabric_reset(fabric_cycle);
       #(fabric_drive_delay_ns);
       drive_fabric(fabric_cycle);
       @(negedge fabric_clk);
+      wait (!fabric_asserting);
       if (fabric_cycle >= fabric_check_from)
         check_vis(fabric_cycle);
     end
@@ -978,12 +1140,17 @@ module bfc_tb;
       fail($sformatf("%0d vis blocks matched, at least %0d expected", blocks_seen, blocks_wanted));
     if (beams_seen == 0 && blocks_seen == 0)
       fail("no beam set and no vis block was checked");
+    if (phased_resets != reset_phase.num() || phased_fabric_resets != fabric_reset_phase.num())
+      fail($sformatf("%0d of %0d phased rst_n and %0d of %0d phased fabric_rst_n asserted", phased_resets,
+                     reset_phase.num(), phased_fabric_resets, fabric_reset_phase.num()));
 
     $display("case %s, %0d cycles: beam sets %0d of %0d (%0d optional missing, %0d split by rst_n)", case_name,
              cycle, beams_seen + splits_seen, beams.size(), optional_missing, splits_seen);
     $display("vis blocks %0d of %0d (%0d skipped), cut beats %0d (%0d checked against their block)", blocks_seen,
              vis_blocks_listed, blocks_skipped, cuts_seen, prefixes_checked);
     $display("vis beats held %0d cycles (%0d in rst_n)", held_cycles, held_in_reset);
+    if (reset_phase.num() + fabric_reset_phase.num() > 0)
+      $display("resets between edges: rst_n %0d, fabric_rst_n %0d", phased_resets, phased_fabric_resets);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1004,6 +1171,7 @@ module bfc_tb;
       read_beams({case_dir, "/beams.txt"});
       read_vis({case_dir, "/vis.txt"});
       read_figures({case_dir, "/figures.txt"});
+      read_phases({case_dir, "/phases.txt"});
     end
     if (errors > 0) begin
       $display("BENCH FAIL case %s not read: %s", case_name, first_error);

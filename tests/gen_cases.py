@@ -218,6 +218,7 @@ class Case:
         self.cycle = 6
         self.mode = "strict"
         self.figures = []
+        self.phases = []
         self.result = None
 
     def config(self, data, cycle=None, last=False):
@@ -283,6 +284,8 @@ class Case:
         }
         if self.figures:
             files["figures.txt"] = "\n".join([HEADER] + self.figures) + "\n"
+        if self.phases:
+            files["phases.txt"] = "\n".join([HEADER] + self.phases) + "\n"
         for name, text in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)
@@ -501,6 +504,109 @@ def case_reset_compute_held_beat():
     require(channels == [(0, True, False), (1, False, False), (2, False, False), (3, False, True),
                          (0, True, False), (1, False, False)], f"held beat blocks {channels}")
     case.figures = ["vis_cut_min 1", f"vis_blocks_min {blocks_clear_of(result.blocks, [(start + 30, start + 400)])}"]
+    return case
+
+
+def case_reset_midtraffic():
+    case = Case("reset_midtraffic", 111, [
+        "Sets at full rate while each reset is asserted alone between two edges of its clock,",
+        "at 3, 45, 60 and 97% of the period (phases.txt). rst_n lands on beat 1 or beat 2 of a",
+        "beam set, in mid-block or between blocks; fabric_rst_n lands on a beat held with",
+        "TREADY low. After each rst_n a beat in the last dropped cycle and one in the first",
+        "cycle taken (two sets with tlast, or thresholds then a bank select); after each",
+        "fabric_rst_n TREADY rises in the first fabric cycle out of reset."])
+    case.mode = "relaxed"
+    rng = case.rng
+    weights = random_weights(rng)
+    case.write_bank(weights, 0)
+    case.write_bank(weights, 1)
+    thresholds = model.config_thresholds(0x0333, 0x1800)
+    case.config(thresholds)
+    case.sync()
+    source = Source(case, rng)
+
+    # round r: phases, lengths, the beat that rst_n lands on, the access after rst_n
+    compute_phases = [3, 45, 60, 97]
+    compute_lengths = [4, 3, 5, 2]
+    on_second_beat = [False, True, True, False]
+    fabric_phases = [97, 60, 45, 3]
+    fabric_lengths = [2, 3, 4, 2]
+    fabric_channels = [1, 2, 1, 2]
+    fabric_offsets = [50, 70, 90, 110]
+    reset_sets = [330, 352, 300, 366]
+
+    windows = []
+    split_rounds = []
+    source.put(512)
+    for r in range(4):
+        # a frame whose reads give beams and blocks
+        cycles = [cycle for cycle, _ in source.put(reset_sets[r] + 1)]
+
+        start = block_start(cycles[64 * fabric_channels[r] + 63])
+        hold = fabric_cycle(start + 30)
+        reset = fabric_cycle(start + fabric_offsets[r])
+        release = reset + fabric_lengths[r] + 2
+        case.stimulus.ready += [(hold, 0), (release, 1)]
+        case.stimulus.fabric_resets.append((reset, fabric_lengths[r]))
+        case.phases.append(f"frst {reset} {fabric_phases[r]}")
+        windows.append((start + 30, start + fabric_offsets[r] + 40))
+
+        # beat 1 of the set driven in cycle d is on the port in cycle d + 12
+        reset = cycles[reset_sets[r]] + 12 + int(on_second_beat[r])
+        length = compute_lengths[r]
+        while case.cycle <= reset + length:
+            source.put()
+        case.stimulus.resets.append((reset, length))
+        case.phases.append(f"rst {reset} {compute_phases[r]}")
+        if on_second_beat[r]:
+            split_rounds.append(r)
+
+        # the last cycle that rst_n drops and the first that it takes
+        dropped = reset + length + 1
+        first = reset + length + 2
+        require(not any(cycle in case.stimulus.beats for cycle in (dropped, first)), f"round {r} access cycles")
+        if r % 2 == 0:
+            case.stimulus.sample_set(dropped, ZERO, last=True)
+            case.stimulus.sample_set(first, ZERO, last=True)
+            case.cycle = first + INTERVAL
+            source.channel = 0
+            case.config(thresholds, cycle=first + 1)
+        else:
+            case.config(thresholds, cycle=dropped)
+            case.config(model.config_bank(1), cycle=first)
+            case.cycle = first + 1
+            while source.channel != 0:
+                source.put()
+        source.put(512)
+    source.put(200)
+    result = case.run()
+
+    require(result.restarts == [], "reset_midtraffic has no framing error")
+    require(sum(beam.split for beam in result.beams) == len(split_rounds), "one split beam set per beat-2 reset")
+    for (start, _), second in zip(case.stimulus.resets[1:], on_second_beat):
+        before = [beam for beam in result.beams if beam.cycle < start]
+        after = [beam for beam in result.beams if beam.cycle > start]
+        gap = 1 if second else INTERVAL
+        require(before and start - before[-1].cycle == gap and after, f"rst_n in cycle {start} lands on a beam set")
+
+    # the frame after each rst_n uses bank 1 only if its first cycle took the bank select
+    resets = [start for start, _ in case.stimulus.resets[1:]] + [case.stimulus.end]
+    for r in range(4):
+        beams = [beam for beam in result.beams if resets[r] < beam.cycle < resets[r + 1] and not beam.split]
+        require(len(beams) >= 200, f"round {r} beams after rst_n")
+        bank = r % 2
+        differs = False
+        for beam in beams:
+            channel = beam.n // 64
+            samples = [(xr, xi) for xr, xi, _ in beam.bus]
+            sums = [direct_beam_sums(samples, [[weights[b, channel, tile, index] for index in range(4)]
+                                               for tile in range(4)]) for b in (0, 1)]
+            require(beam.sums == sums[bank], f"round {r} beam {beam.cycle} on bank {bank}")
+            differs = differs or sums[0] != sums[1]
+        require(differs, f"round {r} banks tell apart")
+    cut = sum(block.cut for block in result.blocks)
+    require(cut >= 1, "rst_n in mid-block")
+    case.figures = [f"vis_blocks_min {blocks_clear_of(result.blocks, windows)}"]
     return case
 
 
@@ -1188,7 +1294,7 @@ def case_arithmetic():
 
 CASE_BUILDERS = [case_workload, case_reset_compute, case_reset_fabric, case_reset_compute_held_beat,
                  case_config, case_flagging, case_framing, case_backpressure, case_arithmetic,
-                 case_reset_weights, case_flag_deadline, case_framing_interval3]
+                 case_reset_weights, case_reset_midtraffic, case_flag_deadline, case_framing_interval3]
 
 
 def main():
