@@ -113,7 +113,8 @@ $(eval $(call stage,bfc_top,report_place,reports/3_place_summary.txt, STAGE=3_pl
 $(eval $(call stage,bfc_top,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
   flow/clock_tree.tcl flow/clock_procs.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
-  flow/route.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb $(TILE_VIEWS)))
+  flow/route.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb \
+  $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
@@ -155,12 +156,17 @@ views: build/bfc_tile/bfc_tile_fast.lib build/bfc_top/bfc_top_fast.lib
 # the target fails if any of them failed.
 CHECKS = $(shell $(MAKE) -pRrq -f Makefile : 2>/dev/null | sed -n 's/^\(check-[a-z-]*\):.*/\1/p' | sort -u)
 
+# The tile is judged while the top is built. Both runs use the release bars and record their figures in
+# runs/signoff.csv, one after the other, since both write that file.
 signoff:
 	rm -rf build/bfc_tile build/bfc_top build/handoff
-	$(MAKE) tile-final top-eco_final views
-	@status=0; \
-	  signoff run signoff/bfc_tile.toml || status=1; \
-	  signoff run signoff/bfc_top.toml || status=1; \
+	$(MAKE) tile-final tile-views
+	@mkdir -p build/signoff; status=0; built=1; \
+	  signoff run signoff/bfc_tile.toml --release --record -j 4 > build/signoff/bfc_tile.log 2>&1 & tile=$$!; \
+	  $(MAKE) top-eco_final views || { status=1; built=0; }; \
+	  wait $$tile || status=1; \
+	  if [ $$built = 1 ]; then signoff run signoff/bfc_top.toml --release --record -j 8 > build/signoff/bfc_top.log 2>&1 || status=1; fi; \
+	  tail -n 3 build/signoff/bfc_tile.log build/signoff/bfc_top.log; \
 	  for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
 	  exit $$status
 

@@ -1,11 +1,12 @@
-# CLOCK BALANCE ON THE EXTRACTED TREE
-# The tree stage balances the top's branches on estimated wires. Once extracted, branches whose subtree
-# runs along an SRAM edge on Metal2 and Metal3 came out up to 0.5 ns later than the rest, and the flops
-# spread by 1.04 ns. Here each branch is measured on the extracted parasitics and moved towards the
-# tree's target: a late branch loses delay stages in front of it, an early one gains one, and each SRAM
-# clock pin is moved towards its lead in the same way.
+# CLOCK BALANCE
+# The tree stage balances the top's branches on estimated wires. On the global routes and once extracted,
+# branches whose subtree runs along an SRAM edge came out up to 0.8 ns later than the rest. Here each
+# branch is measured on the parasitics loaded and moved towards the tree's target: a late branch loses
+# delay stages in front of it, an early one gains one, and each SRAM and tile clock pin is moved towards
+# its own target in the same way. New stages are named $balance_name with a number.
 
 source flow/clock_procs.tcl
+if {![info exists balance_name]} { set balance_name clk_balance_delay }
 
 # The buffer that a branch's delay goes in front of: the tap beside a gate, the free flops' own buffer or
 # an SRAM's clock buffer. "" where the tree stage gave the branch none.
@@ -36,7 +37,7 @@ proc move_branch {buffer offset name} {
     set driver [[[$buffer findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} break
     set stage [$driver getInst]
-    if {![regexp {^clk_(branch|gate|sram|tile|balance)_delay} [$stage getName]]} break
+    if {![regexp {^clk_(branch|gate|sram|tile|balance|route)_delay} [$stage getName]]} break
     set delay [expr {[arrival [$stage findITerm X]] - [arrival [$stage findITerm A]]}]
     if {$delay > $offset + 0.05} {
       set faster [dict get {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_4 ""} \
@@ -72,16 +73,40 @@ puts [format "Extracted tree: %d flops at %.3f to %.3f ns, mean %.3f ns" [llengt
   [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 
 # BRANCHES
+# A branch can move earlier only by the stages in front of its buffer. Where extraction leaves a branch
+# later than that allows, the whole tree follows it up to $branch_follow above the target, rather than
+# leave it on its own at the top of the spread, as long as the insertion stays under its cap.
 set groups {}
 foreach iterm $compute_flops {
   set gate [gate_of $iterm]
   dict lappend groups [expr {$gate eq "" ? [$iterm getNet] : [$gate findITerm CLK]}] $iterm
 }
+proc removable {buffer} {
+  set total 0.0
+  while {1} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set stage [$driver getInst]
+    if {![regexp {^clk_(branch|gate|sram|tile|balance|route)_delay} [$stage getName]]} break
+    set total [expr {$total + [arrival [$stage findITerm X]] - [arrival [$stage findITerm A]]}]
+    set buffer $stage
+  }
+  return $total
+}
+set target $top_clock_insertion
+dict for {branch flops} $groups {
+  set pin [expr {[string match *dbITerm* $branch] ? $branch : [lindex $flops 0]}]
+  set buffer [branch_buffer $pin]
+  set floor [expr {[mean_arrival $flops] - ($buffer eq "" ? 0.0 : [removable $buffer])}]
+  set target [expr {max($target, min($floor - 0.05, $top_clock_insertion + $branch_follow))}]
+}
+puts [format "Clock balance: branch target %.3f ns" $target]
+
 set index 0
 set moved 0
 set unmoved 0
 dict for {branch flops} $groups {
-  set offset [expr {[mean_arrival $flops] - $top_clock_insertion}]
+  set offset [expr {[mean_arrival $flops] - $target}]
   if {abs($offset) <= 0.1} continue
   set pin [expr {[string match *dbITerm* $branch] ? $branch : [lindex $flops 0]}]
   set buffer [branch_buffer $pin]
@@ -89,18 +114,35 @@ dict for {branch flops} $groups {
     incr unmoved
     continue
   }
-  incr moved [move_branch $buffer $offset clk_balance_delay_[incr index]]
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
 }
 
 # SRAM CLOCK PINS
 foreach sram [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13_1P_256x64_*]] {
   set pin [clock_pin $sram]
-  set offset [expr {[arrival $pin] - ($top_clock_insertion - $sram_clock_lead)}]
+  set offset [expr {[arrival $pin] - ($target - $sram_clock_lead)}]
   set buffer [branch_buffer $pin]
   if {abs($offset) <= 0.1 || $buffer eq ""} continue
-  incr moved [move_branch $buffer $offset clk_balance_delay_[incr index]]
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
 }
-puts "Clock balance: $moved stages removed or added, $unmoved branches off target without a buffer of their own"
+
+# TILE CLOCK PINS
+# The tile's flops see the clock the tile's own insertion after its pin.
+set tile_report [open $tile_views/reports/clock_slow.txt]
+set tile_insertion ""
+foreach line [split [read $tile_report] "\n"] {
+  if {[lindex $line 0] eq "clk" && [lindex $line 1] eq "slow" && [lindex $line 2] eq "flop"} { set tile_insertion [lindex $line 5] }
+}
+close $tile_report
+if {$tile_insertion eq ""} { error "no slow flop insertion in $tile_views/reports/clock_slow.txt" }
+foreach tile [macro_insts bfc_tile] {
+  set pin [clock_pin $tile]
+  set offset [expr {[arrival $pin] - ($target - $tile_insertion)}]
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  if {abs($offset) <= 0.1 || [$buffer getName] ne "clk_[$tile getName]"} continue
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
+}
+puts "Clock balance: $moved stages removed, swapped or added, $unmoved branches off target without a buffer of their own"
 
 # CLOCK FANOUT
 # The tree stage leaves no clock buffer over eight loads, and this repeats the split for any that the

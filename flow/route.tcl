@@ -105,6 +105,20 @@ if {$level eq "bfc_top"} {
   puts [exec cat $build/reports/5_field_channels.txt]
 }
 
+# CLOCK BALANCE AT GLOBAL ROUTE
+# The tree stage balances the top's branches on estimated wires. On the global routes, branches that it
+# had balanced came out up to 0.8 ns apart, behind the long wires of the tree across the field, and the
+# repair that follows would have fixed setup against that skew. The branches and the SRAM and tile clock
+# pins are balanced again here, and the ECO only trims what extraction moves.
+if {$level eq "bfc_top"} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set balance_name clk_route_delay
+  source flow/clock_balance.tcl
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_global_route_congestion_clock.rpt
+}
+
 # REPAIR AT GLOBAL ROUTE
 # The placement estimate of the wires misses about 0.8 ns on the tile's longest paths, so setup and hold
 # are repaired again from the global routes, and the moved cells are routed again.
@@ -126,7 +140,6 @@ unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
 set_case_analysis 0 $test_ports
 global_route -start_incremental
-if {$level eq "bfc_top"} { align_spine }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt
 global_connect

@@ -20,6 +20,7 @@ set top_pin_offset 13.6
 # CLOCK TREE
 set top_clock_insertion 4.65         ;# mean at the top's flops, slow corner
 set branch_reserve 0.25              ;# delay in front of every branch that the ECO's balance may take out
+set branch_follow 0.15               ;# how far above the target the balance may move the tree
 set sram_clock_lead 0.30
 set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
 set clock_trunk_spacing 250.0
