@@ -112,9 +112,10 @@ $(eval $(call stage,bfc_top,report_place,reports/3_place_summary.txt, STAGE=3_pl
 
 $(eval $(call stage,bfc_top,cts,4_cts.odb, $(OPENROAD) flow/clock_tree.tcl, \
   flow/clock_tree.tcl flow/clock_procs.tcl flow/repair.tcl flow/top_clock.tcl flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/3_place.odb $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,route_clock,5_0_clock.odb, $(OPENROAD) flow/route_clock.tcl, \
+  flow/route_clock.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,route,5_route.odb, $(OPENROAD) flow/route.tcl, \
-  flow/route.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/4_cts.odb \
-  $(TILE_VIEWS)))
+  flow/route.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_0_clock.odb $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))

@@ -728,26 +728,57 @@ The tile has its own tree from ``clock_tree_synthesis``, with no leaf buffer
 driving more than eight clock pins. The top's tree is built around the SRAMs and
 tiles, which are taken off the clock first:
 
-- The tree builder makes the register tree. Every branch below it, each clock
-  gate's and the free flops of each leaf buffer (moved to a buffer of their own),
-  then gets delay stages in front of it until it reaches the latest branch. The
-  builder alone left branches behind gates, and the free tree in the north of the
-  field, up to 0.5 ns late.
+- The tree builder makes the register tree. Every root that it leaves with more
+  than eight loads is split until none has more. Each clock gate then moves
+  beside the root buffers of its subtree: the gate, an ``sg13g2_slgcp_1`` with
+  no larger size, drove up to 300 um to that root, 0.2 ns on the estimate and
+  0.5 ns once extracted.
+- Every branch below the tree, each clock gate's and the free flops of each leaf
+  buffer, gets a buffer of its own and then delay stages in front of it until it
+  is 0.25 ns past the latest branch. The builder alone left branches behind
+  gates up to 0.5 ns late. The reserve leaves every branch a stage that a later
+  balance can take out.
 - A delay line at the clock pin, ending in a ``sg13g2_buf_16`` that drives the
   1.2 mm to the tree's root, brings the flops' mean arrival to 4.65 ns at the
-  slow corner. That leaves room under the 5.1 ns cap for the spread of the routed
-  tree.
+  slow corner.
 - Each SRAM clock pin hangs on a buffer of the register tree whose output comes
   about 0.3 ns ahead of the flops around the macro.
 - A trunk of ``sg13g2_buf_16`` stages along the middle of the spine, tapped from
   the delay line, feeds one buffer beside each tile clock pin. The tile pins are
   early by the tile's own insertion (1.33 ns in the routed tile), so the tiles'
   flops see the clock with the top's.
-- The estimate of the tree's wires is not the extracted tree: branches that run
-  along an SRAM edge on Metal2 and Metal3 came out up to 0.5 ns later. The ECO
-  therefore measures every branch and SRAM clock pin on the extracted parasitics
-  and moves it towards the target by removing or adding a delay stage in front
-  of its buffer.
+- The tree is balanced twice more on better wires: on the global routes before
+  the repair there, and on the extracted parasitics in the ECO. Each branch,
+  SRAM and tile clock pin is measured and moved towards its target by removing
+  a delay stage in front of its buffer, swapping one for a faster cell, or adding
+  one. The target is 4.65 ns, or up to 0.15 ns more where a branch that has no
+  stage left to remove is later. Branches balanced on the estimate came out up to
+  0.8 ns apart on the global routes (run top-route-10).
+
+The SRAMs keep their lead for hold at their data inputs. Every data and address
+pin with at least 2 ns of setup slack has its own hold delay cell, but the
+ingest's write data has only 0.3 to 1.1 ns of setup slack, so it gets none, and
+its 1.03 ns of hold at the slow corner is met by the lead and the path itself
+(0.08 to 0.25 ns of hold slack in run top-route-9). The read paths do not need
+the lead: their setup slack is 0.87 ns or more with it (run top-route-9).
+
+The skew of 0.7 ns is shared as follows, at the slow corner, flat across all
+compute-clock sinks:
+
+==============================================  ====================================
+part                                            allowance
+==============================================  ====================================
+top flops around the 4.65 ns target             4.50 to 4.80 ns
+SRAM clock pins, 0.3 ns ahead of their flops    4.30 to 4.45 ns
+tile flops (the tile's own tree spreads 0.25    4.45 to 4.80 ns, from their pins at
+ns, 1.19 to 1.44 ns after its pin)              the top's mean less 1.33 ns
+kept for extraction after the last balance      0.2 ns
+==============================================  ====================================
+
+The sinks then span 4.30 to 4.80 ns, 0.5 ns, and the rest of the 0.7 ns is
+kept for what the routed tree moves after the ECO's balance. The insertion cap
+of 5.1 ns keeps 0.3 ns above the latest top flop, and the port registers stay
+inside their window of 4.4 to 5.1 ns.
 
 RTL freeze
 ----------

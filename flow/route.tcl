@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/repair.tcl
 
 set ::clock_tree_built 1
-load_stage 4_cts {slow fast}
+# The top's tree was balanced once more on a global route of its own
+load_stage [expr {$level eq "bfc_top" ? "5_0_clock" : "4_cts"}] {slow fast}
 routing_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -103,20 +104,6 @@ if {$level eq "bfc_top"} {
   }
   close $report
   puts [exec cat $build/reports/5_field_channels.txt]
-}
-
-# CLOCK BALANCE AT GLOBAL ROUTE
-# The tree stage balances the top's branches on estimated wires. On the global routes, branches that it
-# had balanced came out up to 0.8 ns apart, behind the long wires of the tree across the field, and the
-# repair that follows would have fixed setup against that skew. The branches and the SRAM and tile clock
-# pins are balanced again here, and the ECO only trims what extraction moves.
-if {$level eq "bfc_top"} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  set balance_name clk_route_delay
-  source flow/clock_balance.tcl
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/5_global_route_congestion_clock.rpt
 }
 
 # REPAIR AT GLOBAL ROUTE
