@@ -6,7 +6,8 @@ The architecture plan was reviewed against the statement of work before design
 work began, by reading only, and again later from a second set of cases. Each
 finding was worked through with numbers, the plan was changed as stated, and
 each needs the test or run in the last column. Findings 1 to 4 of the second
-review are listed as S1 to S4.
+review are listed as S1 to S4, and S5 was found later from the crossing
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,12 @@ review are listed as S1 to S4.
        old bank may be written after that set.
      - Testbench configuration run with a bank switch and a write to the old
        bank right after set 448.
+   * - S5
+     - The FIFO's write pointer into ``fabric_clk`` was bounded by the
+       destination's 10 ns. A Gray pointer whose bits skew by more than one
+       source period (7.27 ns) can show two increments in flight, and the read
+       side can then see a pointer that never existed.
+     - serious
+     - Both Gray pointers are bounded by the shorter of their two periods,
+       7.2727 ns, with the reason in the top's constraints.
+     - Crossings and flat timing in ``func`` at both corners on the routed top.

@@ -519,6 +519,18 @@ Targets
 - Every top-level net from a spine register to a tile pin routes within 1.3
   times its Manhattan length.
 
+The net-length script measures connections, not nets. A connection runs from a
+spine register to a tile input pin, or from a tile output pin to one cell that
+it feeds, through any buffers, inverters or delay cells that repair put in
+between. A net with several sinks therefore gives one connection for each sink.
+The routed length of a connection is the sum, over its nets, of the shortest
+path along the routed wire from the point where it leaves the driver's pin to
+the point where it meets the sink's pin, and its Manhattan length runs from the
+first pin to the last. To keep within the rule, each spine register that serves
+one tile pin is placed in line with that pin, with any buffer or hold cell of
+the connection on the same line, at placement and again after the tree stage's
+hold repair.
+
 Floorplan
 ---------
 
@@ -779,6 +791,22 @@ The sinks then span 4.30 to 4.80 ns, 0.5 ns, and the rest of the 0.7 ns is
 kept for what the routed tree moves after the ECO's balance. The insertion cap
 of 5.1 ns keeps 0.3 ns above the latest top flop, and the port registers stay
 inside their window of 4.4 to 5.1 ns.
+
+Repair
+------
+
+Slew and capacitance are repaired with a margin of 20% at placement and 30% at
+global route at the top (0 and 20% in the tile), since three repair buffers of
+the field ended 1 to 5% over 300 fF once extracted after a margin of 20% (run
+top-route-8). Hold is repaired at both corners with a margin of 0.05 ns after
+the tree, at global route and in the ECO.
+
+The ECO repairs the routed top on its extracted parasitics. There, the resizer
+can size cells and swap pins but cannot insert buffers: a net that it would
+buffer has no estimated route to rebuild, and it stops with ``RSZ-0075``
+(``makeBufferedNet failed``). The ECO therefore puts an ``sg13g2_buf_8`` by
+script beside the driver of every net over 150 um that still misses setup, slew
+or capacitance, so that the buffer drives the long wire.
 
 RTL freeze
 ----------

@@ -126,9 +126,16 @@ if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
 unset_case_analysis $test_ports
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
 set_case_analysis 0 $test_ports
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt
+# The top's repair moves enough cells in legalization (up to 190 um) that an incremental global route
+# of the moved nets ran on one thread for over 40 minutes, so the top is routed globally again as a whole.
+if {$level eq "bfc_top"} {
+  detailed_placement
+  global_route -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt -congestion_iterations 100
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt
+}
 global_connect
 puts "Timing after repair at global route"
 report_worst_slack -max -digits 3
