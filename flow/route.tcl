@@ -128,9 +128,12 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match
 set_case_analysis 0 $test_ports
 # The top's repair moves enough cells in legalization (up to 190 um) that an incremental global route
 # of the moved nets ran on one thread for over 40 minutes, so the top is routed globally again as a whole.
+# Its congestion iterations run on one thread too, and 100 of them had not ended after 15 minutes, so
+# they stop at 20 and the detailed router takes any overflow that is left.
 if {$level eq "bfc_top"} {
   detailed_placement
-  global_route -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt -congestion_iterations 100
+  global_route -congestion_report_file $build/reports/5_global_route_congestion_repair.rpt -congestion_iterations 20 \
+    -allow_congestion
 } else {
   global_route -start_incremental
   detailed_placement
