@@ -157,16 +157,17 @@ views: build/bfc_tile/bfc_tile_fast.lib build/bfc_top/bfc_top_fast.lib
 # the target fails if any of them failed.
 CHECKS = $(shell $(MAKE) -pRrq -f Makefile : 2>/dev/null | sed -n 's/^\(check-[a-z-]*\):.*/\1/p' | sort -u)
 
-# The tile is judged while the top is built. Both runs use the release bars and record their figures in
-# runs/signoff.csv, one after the other, since both write that file.
+# The tile is judged while the top is built. Both runs use the release bars, which also compare the
+# figures with runs/signoff.csv. signoff refuses --record in such a run: after a change that moves the
+# figures, record them with a run of its own first (signoff run signoff/NAME.toml --record).
 signoff:
 	rm -rf build/bfc_tile build/bfc_top build/handoff
 	$(MAKE) tile-final tile-views
 	@mkdir -p build/signoff; status=0; built=1; \
-	  signoff run signoff/bfc_tile.toml --release --record -j 4 > build/signoff/bfc_tile.log 2>&1 & tile=$$!; \
+	  signoff run signoff/bfc_tile.toml --release -j 4 > build/signoff/bfc_tile.log 2>&1 & tile=$$!; \
 	  $(MAKE) top-eco_final views || { status=1; built=0; }; \
 	  wait $$tile || status=1; \
-	  if [ $$built = 1 ]; then signoff run signoff/bfc_top.toml --release --record -j 8 > build/signoff/bfc_top.log 2>&1 || status=1; fi; \
+	  if [ $$built = 1 ]; then signoff run signoff/bfc_top.toml --release -j 8 > build/signoff/bfc_top.log 2>&1 || status=1; fi; \
 	  tail -n 3 build/signoff/bfc_tile.log build/signoff/bfc_top.log; \
 	  for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
 	  exit $$status

@@ -42,6 +42,8 @@ constraints.
        commit 4045317 each SRAM data and address pin with setup to spare gets its
        own delay cell at the clock-tree stage (807 in run top-route-7), and the
        ECO balances the SRAM clock pins on the extracted tree (run top-route-8).
+       The lead stays for the ingest's write data, which has too little setup
+       slack for a delay cell (specification, Clock tree).
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -60,7 +62,12 @@ constraints.
        has the gap at 64% and 66% beside the north corner-turn and weight SRAMs.
        The gap is now 50.4 um (206 tracks) at the same outline, the east margin
        giving up 5.28 um, and run top-route-7 has every channel at 58% or less
-       (worst: band 233 of 428, gap 120 of 206 beside the weight SRAM).
+       (worst: band 233 of 428, gap 120 of 206 beside the weight SRAM). An own
+       copy of the sample word at each ingest SRAM took the band beside
+       ``u_ingest.u_sram3`` to 62% and the gap beside the weight SRAM to 67% (run
+       top-route-10), and was withdrawn. With the frozen RTL and the current
+       tree stage the worst is the gap beside the weight SRAM at 61% (125 of
+       206, run top-route-13), so R3 is open again by one point.
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.
@@ -152,9 +159,11 @@ constraints.
      - The top's clock tree aims the port registers at 4.4 to 5.1 ns at the slow
        corner, and the flat clock script checks both ends of that window as well
        as the specification's maximum.
-     - Flat insertion script after routing (not yet run). Run top-cts-1 estimates
-       4.36 to 5.00 ns flat from the two levels' reports, with the port registers
-       inside the window.
+     - Flat insertion script after routing. On run top-route-8 with tile-route-5
+       it measures 4.221 to 5.038 ns, under the cap, with the port registers at
+       4.440 to 4.750 ns inside the window, but a skew of 0.817 ns against 0.7 ns,
+       so it stays open. The tree of the current flow (specification, Clock tree)
+       has not been routed to the end yet.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.

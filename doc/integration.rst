@@ -14,8 +14,8 @@ run top-route-8 (commit ff17362) on the tile of run tile-route-5 (commit
 2f9d81d). The block is not signed off: top-route-8 passes 27 checks of its
 sign-off but misses setup by 0.367 ns on three internal endpoints, leaves a few
 electrical pins over their limits, and its flat compute-clock skew is 0.817 ns
-against 0.7 ns. The release run will replace these views and give the final
-verdict (release run).
+against 0.7 ns. Release 1.0 has not been made: the current flow does not yet
+finish routing the top, so no later views exist.
 
 .. contents::
    :local:
@@ -301,9 +301,9 @@ inactive. Shift is ``scan_en`` and ``test_mode`` both high, functional operation
 both low. The constraints have no capture mode of their own. The project's scan
 flush passes through every chain on the netlist of top-route-8.
 
-The current RTL adds 128 compute-domain flops to the ingest, so chains 4 and 5
-change length (release run). Since the chains follow placement, test patterns
-must be generated on the release netlist.
+The current RTL adds 128 compute-domain flops to the ingest, so the top's
+chains change length once it is routed again. Since the chains follow
+placement, test patterns must be generated on the netlist that is handed off.
 
 Hand-off files
 ==============
@@ -311,8 +311,8 @@ Hand-off files
 ``make views`` copies the final views of both levels into the hand-off folder.
 The top's files come from the database after its ECO stage (``7_final``) of run
 top-route-8, built at commit ff17362. The tile's files, delivered beside them
-for flat analysis, come from run tile-route-5 at commit 2f9d81d. The release
-hand-off will carry its own run and commit (release run).
+for flat analysis, come from run tile-route-5 at commit 2f9d81d, which the
+current flow rebuilds bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -399,18 +399,60 @@ Antenna
 
 Neither the top's LEF nor the tile's carries antenna figures: there is no
 ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or partial ratio on any pin, because
-OpenROAD's abstract writes none. The block protects its pins inside instead:
+OpenROAD's abstract writes none. The block protects its pins inside instead.
 
-- Every input port has an ``sg13g2_antennanp`` diode (diffusion 2.0154 um2)
-  beside its pin, placed by the route stage since commit 86b8d32, so the chip's
-  wire on an input discharges into that diode whatever the wire inside.
-- Every output is driven by a buffer within about 23 um of its pin, whose drain
-  diffusion (0.7086 um2 for ``sg13g2_buf_1``) is on the net.
+From commit 86b8d32 the route stage puts an ``sg13g2_antennanp`` diode
+(diffusion 2.0154 um2) beside every input port, so the chip's wire on an input
+discharges into that diode whatever the wire inside. Every output is driven by
+a buffer near its pin, whose drain diffusion is on the net. No routed top of
+that flow has been handed off yet.
 
-A chip antenna check that reads only the LEF sees neither, so the chip team
-should take these two figures into its own check or treat the pins as
-protected. The block's own antenna check passes on the whole of every net
-inside it.
+The hand-off views of top-route-8 predate the port diodes. There every port
+meets exactly one cell inside the block, so the chip's wire on a pin sees one
+gate or one driver, and the block's own antenna check passes on the inside part
+of every net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 20
+
+   * - ports
+     - first cell inside
+     - gate or diffusion
+     - from the pin
+   * - ``s_axis_*`` (131), ``scan_in[4]``, ``scan_in[5]``, ``clk``
+     - ``sg13g2_dlygate4sd3_1``
+     - gate 0.1092 um2
+     - 7.6 to 58 um
+   * - ``rst_n``, ``fabric_rst_n``, ``m_axis_vis_tready``, ``scan_en``,
+       ``scan_in_fabric``
+     - ``sg13g2_buf_1``
+     - gate 0.1807 um2
+     - 8 to 16 um
+   * - ``test_mode``
+     - ``sg13g2_buf_2``
+     - gate 0.2132 um2
+     - 8 um
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - ``sg13g2_buf_8``
+     - gate 0.7254 um2
+     - 171 to 1,223 um
+   * - ``fabric_clk``
+     - ``sg13g2_buf_16``
+     - gate 1.4508 um2
+     - 392 um
+   * - every output (114)
+     - ``sg13g2_buf_1``
+     - diffusion 0.7086 um2
+     - 7.2 to 23 um
+
+Distances are Manhattan, from the pin's centre to the cell's origin (run
+top-route-8). For all ports but five, the wire inside is at most 58 um, so the
+antenna of each net is set by the chip's wire outside. ``scan_in[0]`` to
+``scan_in[3]`` and ``fabric_clk`` run up to 1.2 mm inside before their first
+gate, so the chip's wire adds to that inside wire. ``scan_in[1]`` and
+``scan_in[2]`` have an ``sg13g2_antennanp`` diode (diffusion 2.0154 um2) beside
+their buffer, and the other three have none.
 
 The tile's pins have no antenna figures either, so the top's antenna check
 cannot see the gates behind a tile input. The flow therefore places a diode

@@ -151,13 +151,6 @@ At I = 3 these slots fill every cycle, so no stage can be added to the loop.
 The flagger read at e1 never meets an ingest access, and no SRAM sees more
 than one access in a cycle.
 
-Each SRAM keeps its own copy of its 16 bits of the taken set, loaded at edge
-a + 1 with the corner turn's set word, and its sample terms are registered at
-edge a + 2 beside it. With one shared set word at the corner turn, the terms of
-the SRAMs at the ends of the 1.1 mm column were computed at the far end, and a
-gate drove a millimetre of wire to their registers (run top-route-8, setup
--0.367 ns).
-
 Flagger
 =======
 
@@ -596,13 +589,14 @@ rows of tiles sit at the north and south edges, and what is left between them is
 the spine.
 
 The next table counts every cell of both levels by unit. Its figures come from
-a hierarchical synthesis of the current RTL: the flow's synthesis commands with
-the hierarchy kept after mapping, so that each module is mapped on its own and
-counted by ``stat -liberty``. Cells exclude buffers and ties, as above, and the
-area is that of the counted cells. A unit includes its clock gates and SRAM
-wrappers, and ``bfc_top`` itself holds no logic. The current RTL is the frozen
-RTL with one change: the ingest registers its own copy of the sample word at
-each SRAM (128 flops and 8 clock gates).
+a hierarchical synthesis: the flow's synthesis commands with the hierarchy kept
+after mapping, so that each module is mapped on its own and counted by
+``stat -liberty``. Cells exclude buffers and ties, as above, and the area is
+that of the counted cells. A unit includes its clock gates and SRAM wrappers,
+and ``bfc_top`` itself holds no logic. The synthesis was of commit 63ea317,
+whose ingest kept its own copy of the sample word at each SRAM (128 flops and 8
+clock gates). That change was withdrawn (runs top-route-10 to top-route-13), so
+the ingest of the current RTL has those 128 flops and 8 gates fewer.
 
 .. list-table::
    :header-rows: 1
@@ -730,8 +724,9 @@ tile's. The reason for each:
 The flow's flat synthesis maps each level as one module and shares logic and
 constants across unit boundaries, so its totals are lower. The tile gives
 22,891 cells and 3,809 flops (run tile-route-5, the same tile RTL), 8% below the
-sum of its units. The flow's synthesis of the current top RTL, which no
-numbered run has used yet, gives 27,505 cells and 5,886 flops, 7% below.
+sum of its units. The flow's synthesis of the top RTL of commit 63ea317 gave
+27,505 cells and 5,886 flops, 7% below, and that of the current top RTL gives
+27,423 cells and 5,758 flops (run top-route-13).
 
 Clock tree
 ----------

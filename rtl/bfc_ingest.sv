@@ -12,7 +12,7 @@ module bfc_ingest (
   input  logic             set_valid,
   input  logic [8:0]       set_number,
   input  logic [1:0]       set_frame_mod4,
-  input  logic [127:0]     beat_data,       // the set in flight, taken at set_valid
+  input  logic [127:0]     set_word,        // the taken set, held from edge a + 1
 
   input  logic             flag_read,       // flagger read pending, served in the next e1 slot
   input  logic [5:0]       flag_address,
@@ -188,24 +188,6 @@ module bfc_ingest (
   );
 
   for (genvar m = 0; m < 8; m++) begin : g_sram
-    // SAMPLE WORD
-    // Each SRAM keeps its own copy of the taken set, loaded on the edge that loads the corner turn's
-    // set_word. One shared register left the sample terms at the far end of the SRAM column, with a
-    // gate driving a millimetre of wire on the way to the squared-power registers.
-    logic              word_clk;
-    (* keep *) logic [15:0] sample_word;
-
-    bfc_clock_gate u_word_gate (
-      .clk         (clk),
-      .enable      (set_valid),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      sample_word <= beat_data[16*m +: 16];
-    end
-
     for (genvar half = 0; half < 2; half++) begin : g_input
       logic [7:0]        sample;
       logic signed [3:0] re;
@@ -216,14 +198,14 @@ module bfc_ingest (
       logic [6:0]        power_q;
       logic [13:0]       power_squared_q;
 
-      assign sample = sample_word[8*half +: 8];
+      assign sample = set_word[16*m + 8*half +: 8];
       assign re = sample[3:0];
       assign im = sample[7:4];
       assign invalid = (sample[3:0] == 4'b1000) | (sample[7:4] == 4'b1000);
       assign power = invalid ? 7'd0 : 7'(re * re) + 7'(im * im);
 
       // SAMPLE TERMS
-      // sample_word holds from edge a + 1, so the terms are registered at a + 2 and
+      // set_word holds from edge a + 1, so the terms are registered at a + 2 and
       // the write cycle keeps only the adds in front of the SRAM data pins.
       always_ff @(posedge clk) begin
         invalid_q <= invalid;

@@ -138,7 +138,7 @@ module bfc_top (
     .set_valid        (set_valid),
     .set_number       (set_number),
     .set_frame_mod4   (set_frame_mod4),
-    .beat_data        (beat_data),
+    .set_word         (set_word),
     .flag_read        (flag_read),
     .flag_address     (flag_address),
     .flag_select      (flag_select),

@@ -211,3 +211,33 @@ A record of each run is beside this file.
      - 0
      - not run
      - not recorded
+   * - `top-route-10 <top-route-10.rst>`_
+     - 63ea317
+     - top
+     - global route, stopped in the incremental route after its repair
+     - -2.686 at global route, -0.419 after its repair
+     - -353.661 at global route
+     - -0.970 at global route
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-11 <top-route-11.rst>`_
+     - 89d9c3c
+     - top
+     - clock balance at global route, stopped in the incremental route
+     - -2.691 at global route, -0.427 after its repair
+     - -285.078 at global route
+     - -0.362 at global route
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-12 <top-route-12.rst>`_
+     - d55d9f5
+     - top
+     - second global route after its repair, stalled in repair_antennas
+     - -2.691 at global route, -0.427 after its repair
+     - -285.078 at global route
+     - -0.362 at global route
+     - overflow over the north SRAMs after the repair
+     - not run
+     - not recorded
