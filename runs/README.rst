@@ -241,3 +241,23 @@ A record of each run is beside this file.
      - overflow over the north SRAMs after the repair
      - not run
      - not recorded
+   * - `top-route-13 <top-route-13.rst>`_
+     - 0f4ed18
+     - top
+     - detailed route and ECO (in progress when recorded)
+     - -2.816 at global route, -0.479 after its repair
+     - -257.299 at global route
+     - -0.160 at global route
+     - 0
+     - not run
+     - not recorded
+   * - `tile-release-1 <tile-release-1.rst>`_
+     - d55d9f5
+     - tile
+     - sign-off with the release bars, SIGNOFF PASS
+     - +0.107
+     - 0
+     - +0.088 (fast)
+     - 0
+     - 0
+     - 520,101
