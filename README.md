@@ -16,8 +16,10 @@ tiles and the spine between the tile rows (Metal5).*
 
 The design is **not signed off**, and release 1.0 has not been made. The tile
 is signed off: its clean rebuild (run tile-route-5, commit 2f9d81d) gives
-SIGNOFF PASS with 27 checks, and the flow rebuilds it bit for bit (the 5_route
-database of commit 415e0ef equals that of tile-route-5). The best routed top is
+SIGNOFF PASS with 27 checks, the current flow rebuilds it bit for bit (a clean
+build of commit d55d9f5 gave the same route database, GDS, LEF and Liberty),
+and the release bars pass on it too (run tile-release-1, SIGNOFF PASS with 29
+checks). The best routed top is
 still run top-route-8 (commit ff17362, on that tile): it passes 27 checks of its
 whole sign-off, DRC, LVS, antenna, gate simulation, equivalence, IR drop, power
 and levels among them, and leaves setup open by 0.367 ns on three endpoints and
