@@ -244,12 +244,12 @@ A record of each run is beside this file.
    * - `top-route-13 <top-route-13.rst>`_
      - 0f4ed18
      - top
-     - detailed route and ECO (in progress when recorded)
-     - -2.816 at global route, -0.479 after its repair
-     - -257.299 at global route
-     - -0.160 at global route
+     - GDS after ECO with clock balance at global route, sign-off without record
+     - -0.880
+     - -4.777
+     - +0.022 (fast)
      - 0
-     - not run
+     - 0
      - not recorded
    * - `tile-release-1 <tile-release-1.rst>`_
      - d55d9f5

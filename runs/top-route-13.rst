@@ -30,3 +30,42 @@ The setup at global route is no better than with the copies (-2.816 ns before
 the repair), so the session's tree stage, not the RTL, moved the global-route
 timing from the -0.357 ns of top-route-8. The repair at global route brings it
 to -0.479 ns on five endpoints, the same path as in top-route-8.
+
+The run went on to GDS and through the ECO (``make top-eco_final``, detailed
+route 36 minutes, ECO 28 minutes):
+
+.. code-block:: text
+
+   6_final  setup slow -1.192 ns (tns -7.362), hold slow -0.165, fast -0.139
+            clk slow: flops 4.312 to 4.777 ns, SRAMs 4.140 to 4.712 ns, tile pins 3.288 to 3.356 ns
+            worst: u_beam_sum.return_data[2][99] (clock 4.864 ns) to u_beam_sum.sum[14] (clock 4.368 ns)
+   eco      Extracted tree: 5663 flops at 4.312 to 4.777 ns, mean 4.561 ns
+            Clock balance: branch target 4.704 ns; 157 stages removed, swapped or added
+            [WARNING RSZ-0075] makeBufferedNet failed for driver _49415_/Y (and others)
+            Driver buffers: 4 on long nets that miss setup, slew or capacitance
+            Nets routed again: 703
+   7_final  setup slow -0.880 ns (tns -4.777), hold slow +0.119, fast +0.022
+            clk slow: flops 4.524 to 5.047 ns, SRAMs 4.387 to 4.721 ns
+
+The project's own checks on 7_final, with the flow's extraction for the top and
+the sign-off parasitics of the tile:
+
+.. code-block:: text
+
+   all                     20912 sinks  min  4.387  max  5.047  skew  0.660 ns
+   port registers            209 sinks  min  4.556  max  5.047  skew  0.491 ns
+   PASS  compute clock insertion
+   FAIL  spine net length: 301 of 1328 connections over 1.3, 301 misses in all
+   PASS  tile abstract
+
+The balance on the global routes and in the ECO brings the flat skew under
+0.7 ns for the first time (0.817 ns in top-route-8), with the insertion under
+5.1 ns and the port registers inside their window. Setup is worse than in
+top-route-8: the worst path runs from the beam sum's return registers to its
+sum registers, whose branches ended 0.5 ns apart after extraction, through 23
+gates of the four-input sum.
+
+The spine alignment failed: every miss is a return connection through one hold
+cell, routed up to 278 um for 18.5 um. Registers stacked at their pins' x left
+no room beside them, and legalization put the hold cells inserted later far
+away. Without the alignment, top-route-8 had 52 misses, all short.

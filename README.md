@@ -8,11 +8,12 @@ place, and forms four beams and the full correlation matrix of every channel.
 The top `bfc_top` holds the 13 SRAMs, ingest, flagger, corner turn and output
 logic; the partition `bfc_tile` is hardened once and placed four times.
 
-![Routed top](runs/top-route-8.png)
+![Routed top](runs/top-route-13.png)
 
-*Routed top after its ECO, run top-route-8: the SRAM column on the west with the
-vertical band along the edge (Metal4) and the gap beside the tiles, the four
-tiles and the spine between the tile rows (Metal5).*
+*Routed top after its ECO, run top-route-13 (commit 0f4ed18): the SRAM column on
+the west with the vertical band along its edge (Metal4) and the gap beside the
+tiles, the four tiles and the spine between the tile rows (Metal5). Drawn by
+`flow/image.py` with `-rd kind=routed` from 7_final.def.*
 
 The design is **not signed off**, and release 1.0 has not been made. The tile
 is signed off: its clean rebuild (run tile-route-5, commit 2f9d81d) gives
@@ -32,8 +33,11 @@ made and withdrawn again: its 128 input wires took the field's vertical
 channels over their budget, and every route of the top with it stalled
 (runs top-route-10 to top-route-12; top-route-13 routes the same flow with the
 frozen RTL). The flow changed for the top's clock tree, its repair and its
-spine connections (specification, Clock tree, Repair and Targets). No routed
-top of the current flow has been signed off yet.
+spine connections (specification, Clock tree, Repair and Targets). Its routed
+top, run top-route-13 (commit 0f4ed18, on the same tile), was judged by the
+whole sign-off without recording: the flat clock skew now passes (0.660 ns),
+but setup is worse than in top-route-8 (-0.880 ns) and the spine net length
+much worse, so neither run is signed off. Each row below names its run.
 
 ## Targets and results
 
@@ -45,21 +49,21 @@ top of the current flow has been signed off yet.
 | top cells of its own | 15,000 estimated | 27,419 (27,423 in the current flow's synthesis) | top-route-8, ff17362; top-route-13 |
 | tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | tile-route-5, 2f9d81d |
 | tile hold WNS, fast corner | 0 | +0.088 ns | tile-route-5, 2f9d81d |
-| top setup WNS, slow corner, OCV, extracted | 0 | -0.367 ns (3 endpoints, tns -0.699 ns) | top-route-8, ff17362 |
-| top hold WNS, both corners | 0 | +0.000 ns (fast), +0.035 ns (slow) | top-route-8, ff17362 |
-| flat timing, both levels' netlists and parasitics | 0 | func slow -0.367 ns (the top paths above); func fast, shift slow and shift fast pass (hold +0.000 ns at fast) | top-route-8 with tile-route-5 |
+| top setup WNS, slow corner, OCV, extracted | 0 | -0.367 ns (3 endpoints, tns -0.699 ns); -0.880 ns (17 endpoints, tns -4.777 ns) | top-route-8, ff17362; top-route-13, 0f4ed18 |
+| top hold WNS, both corners | 0 | +0.000 ns (fast), +0.035 ns (slow); +0.022 ns (fast), +0.119 ns (slow) | top-route-8; top-route-13 |
+| flat timing, both levels' netlists and parasitics | 0 | func slow -0.367 ns; -0.880 ns (the top paths above); func fast, shift slow and shift fast pass in both runs | top-route-8 and top-route-13 with tile-route-5 |
 | outline | 1.3:1 | 2,764.80 x 2,126.88 um | top-route-8 |
 | tile utilization at floorplan | 58% | 58.0% | tile-route-5 |
 | plain channel between tiles | 40 um max | 39.84 um | top-route-8 |
 | field channels, vertical tracks used | 60% max | 58% at most (gap 120 of 206 tracks); 61% in the current flow (gap beside the weight SRAM, 125 of 206) | top-route-8; top-route-13 |
-| compute-clock insertion | 5.1 ns max | 4.221 to 5.038 ns; port registers 4.440 to 4.750 ns, inside the 4.4 to 5.1 ns window | flat script, top-route-8 |
-| compute-clock skew | 0.7 ns max | 0.817 ns (top flops 0.793 ns, SRAMs 0.465 ns, each tile 0.246 ns) | flat script, top-route-8 |
+| compute-clock insertion | 5.1 ns max | 4.387 to 5.047 ns; port registers 4.556 to 5.047 ns, inside the 4.4 to 5.1 ns window | flat script, top-route-13 |
+| compute-clock skew | 0.7 ns max | 0.660 ns (top flops 0.523 ns, SRAMs 0.335 ns, each tile 0.246 ns); 0.817 ns in top-route-8 | flat script, top-route-13 |
 | static IR drop, tile | 1.5% | 0.261% | tile-route-5 |
 | static IR drop, top | 1.5% | 0.415% | top-route-8 |
 | tile DRC, LVS | clean | clean, LVS passes | tile-route-5 |
 | top DRC, LVS, antenna | clean | clean, LVS passes | top-route-8 |
-| spine net length | 1.3 x Manhattan | 52 of 1,328 connections over (worst 2.31, 57.9 um for 25.1 um) | top-route-8 |
-| one tile abstract for four instances | yes | passes on the final top | top-route-8 |
+| spine net length | 1.3 x Manhattan | 52 of 1,328 connections over (worst 2.31, 57.9 um for 25.1 um); 301 over in the current flow (worst 15.0) | top-route-8; top-route-13 |
+| one tile abstract for four instances | yes | passes on the final top | top-route-8, top-route-13 |
 | power, workload | | tile 16.5 mW; top 130.9 mW with its four tiles | tile-route-5; top-route-8 |
 
 ## What is closed and what is open
@@ -69,48 +73,46 @@ the reference model and its self-test; the RTL of every unit at full size; the
 self-checking testbench with the sustained workload's figures and the reset
 rules below; coverage (100% of lines and branches at both levels) and the mutant
 bars (top 93% and 95%, tile 100% and 90%); the tile's sign-off (SIGNOFF PASS,
-tile-route-5, rebuilt bit for bit by the current flow); the flow from synthesis
-to GDS at both levels with scan, the tile's tree, the top's designed tree,
-antenna repair, fill and the ECO stage; the hand-off views of both levels from
-`make views` (of top-route-8); at the top of top-route-8, DRC, LVS, antenna,
-gate simulation, equivalence, crossings, grid and IR drop; the project's
-floorplan check, SRAM-pin reset query, four-state reset simulation, scan flush
-of every chain and tile-abstract check.
+tile-route-5, rebuilt bit for bit by the current flow, and with the release bars
+in tile-release-1); the flow from synthesis to GDS at both levels with scan, the
+tile's tree, the top's designed tree with its balance on the global routes and
+in the ECO, antenna repair, fill and the ECO stage; the flat compute-clock
+insertion, skew and port-register window (top-route-13); at the top, DRC, LVS,
+antenna, gate simulation, equivalence, crossings, grid and IR drop
+(top-route-8); the project's floorplan check, SRAM-pin reset query, four-state
+reset simulation, scan flush of every chain and tile-abstract check.
 
 Open, each with its figure in `signoff/pending`:
 
-- No routed top of the current flow has been signed off, and release 1.0 has
-  not been made. With the ingest's sample-word copies, the repair at global
-  route left routing overflow over the north SRAMs, and every incremental
-  global route after it ran on one thread for over 40 minutes (runs
-  top-route-10 to top-route-12); a clean `make signoff` of commit d55d9f5
-  stalled at the same point and was stopped. The same flow with the frozen RTL
-  (top-route-13) leaves no overflow there. `signoff run --release` has run on
-  the tile, which passes (runs/tile-release-1.rst), but not on the top.
-- Top setup, -0.367 ns on three endpoints (top-route-8), from the corner turn's
-  set word to the squared-power registers of one ingest pair. Two attempts did
-  not close it: the ECO's sizing (top-route-7 and -8), and the sample-word
-  copies (-0.427 ns after the repair at global route, top-route-11, and
-  withdrawn). The third is in the current flow: the ECO buffers the weak driver
-  of any long net that still misses (specification, Repair).
-- Top electrical (top-route-8): one net over its slew limit (2.671 ns against
-  2.507 ns) and three pins over 300 fF. The clock fanout misses of top-route-8
-  are gone in the tree stage of the current flow, which splits every root to
-  eight loads.
-- Compute-clock skew, 0.817 ns against 0.7 ns (top-route-8). The current tree
-  stage gives every branch a buffer and a removable stage, moves clock gates
-  beside their subtrees, and balances the tree again on the global routes and in
-  the ECO; no routed top of it has been measured.
-- Spine net length: 52 of 1,328 connections over 1.3 times their Manhattan
-  length (top-route-8). The spine registers are now placed in line with their
-  tile pins; not yet measured on a routed top.
-- Field channels: the current flow with the frozen RTL has the gap beside the
-  weight SRAM at 61% (125 of 206 tracks), over the 60% of review R3
-  (top-route-13); top-route-8 had 58% at most, and the sample-word copies took
-  it to 67% (top-route-10).
-- Flat timing: func at slow misses setup by 0.367 ns on the top paths above
-  (top-route-8 with tile-route-5); func at fast and shift at both corners pass.
-- `make signoff` has not run end to end.
+- Release 1.0 has not been made and the top is not signed off. `signoff run
+  --release` has run on the tile, which passes (runs/tile-release-1.rst), but
+  not on the top, whose sign-off still fails. The hand-off views in the build
+  are those of top-route-8.
+- Top setup: -0.880 ns on 17 endpoints in top-route-13, from the beam sum's
+  return registers to its sum registers, whose clock branches ended 0.5 ns
+  apart after extraction; the best is still -0.367 ns in top-route-8, from the
+  corner turn's set word to the ingest's squared-power registers. Three
+  attempts have not closed it: the ECO's sizing (top-route-7 and -8), the
+  ingest's own sample-word copies (withdrawn, top-route-10 to -12), and the
+  current flow's clock balance with the ECO's driver buffers (top-route-13).
+  The current tree stage also made setup at global route worse (-2.8 ns before
+  the repair there against -0.36 ns in top-route-8), which is not yet
+  understood.
+- Top electrical: one pin over its capacitance limit, 318 fF against 300 fF
+  (top-route-13); slew and clock fanout now pass.
+- Spine net length: 301 of 1,328 connections over 1.3 times their Manhattan
+  length in top-route-13, every one a return connection through a hold cell
+  that legalization placed far from its register; the alignment of the spine
+  registers with their pins, meant to fix the 52 short misses of top-route-8,
+  made it worse and has to come out or leave room.
+- Field channels: the gap beside the weight SRAM at 61% (125 of 206 tracks),
+  over the 60% of review R3 (top-route-13); top-route-8 had 58% at most, and
+  the sample-word copies took it to 67% (top-route-10).
+- Flat timing: func at slow misses setup by 0.880 ns on the beam-sum paths
+  above (top-route-13 with tile-route-5); func at fast and shift at both
+  corners pass.
+- `make signoff` has not run end to end. Its one attempt, on commit d55d9f5
+  with the sample-word copies, stalled in the route stage and was stopped.
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
   reset) and three top mutants (14, 15, 104). The bench now asserts each reset
   between clock edges in mid-traffic and checks every output's reset value at
