@@ -43,7 +43,9 @@ constraints.
        own delay cell at the clock-tree stage (807 in run top-route-7), and the
        ECO balances the SRAM clock pins on the extracted tree (run top-route-8).
        The lead stays for the ingest's write data, which has too little setup
-       slack for a delay cell (specification, Clock tree).
+       slack for a delay cell (specification, Clock tree). Run top-route-13
+       meets hold at both corners (+0.022 ns at fast) with the SRAM clock pins
+       at 4.387 to 4.721 ns and a flat skew of 0.660 ns.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -160,10 +162,10 @@ constraints.
        corner, and the flat clock script checks both ends of that window as well
        as the specification's maximum.
      - Flat insertion script after routing. On run top-route-8 with tile-route-5
-       it measures 4.221 to 5.038 ns, under the cap, with the port registers at
-       4.440 to 4.750 ns inside the window, but a skew of 0.817 ns against 0.7 ns,
-       so it stays open. The tree of the current flow (specification, Clock tree)
-       has not been routed to the end yet.
+       it measured 4.221 to 5.038 ns with a skew of 0.817 ns against 0.7 ns. With
+       the tree balanced again on the global routes and in the ECO (run
+       top-route-13) it measures 4.387 to 5.047 ns, a skew of 0.660 ns, with the
+       port registers at 4.556 to 5.047 ns inside the window: it passes.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.
