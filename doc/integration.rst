@@ -202,8 +202,12 @@ tile's own insertion                              1.192 to 1.437 ns   tile-route
 ================================================  ==================  ===================================
 
 At the typical corner the top's flops see ``clk`` at 2.716 to 3.276 ns and at
-the fast corner at 1.864 to 2.276 ns (run top-route-8). The skew miss is still
-open. It comes from the ingest's read-register branches, which stay the latest.
+the fast corner at 1.864 to 2.276 ns (run top-route-8). The skew miss of those
+views came from the ingest's read-register branches, which stayed the latest.
+The current flow, whose top is not handed off yet, balances the tree again on
+the global routes and in the ECO: run top-route-13 measures 4.387 to 5.047 ns
+at the slow corner, a skew of 0.660 ns, with the port registers at 4.556 to
+5.047 ns, inside the window the chip must match.
 
 Fabric clock
 ------------
