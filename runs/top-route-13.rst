@@ -69,3 +69,29 @@ The spine alignment failed: every miss is a return connection through one hold
 cell, routed up to 278 um for 18.5 um. Registers stacked at their pins' x left
 no room beside them, and legalization put the hold cells inserted later far
 away. Without the alignment, top-route-8 had 52 misses, all short.
+
+Sign-off, without ``--record`` (``signoff run signoff/bfc_top.toml -j 8``, 38
+minutes, most of it in DRC), on the signed-off tile:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 21 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout22464/X 318 fF (at most 300)
+         fail pending/slew/*, pending/fanout/*: nothing fails under the pending row: remove the row
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.88019 ns, u_beam_sum.return_data[2][98]$_DFF_P_/Q to
+              u_beam_sum.sum[14]$_DFF_P_/D; 17 of 13295 endpoints miss, by 4.777 ns in all
+   PASS  drc          3 of 3 items passed, 2163 s
+   FAIL  levels       fail bfc_tile: build/signoff/tile_release/report.json says PASS, but changed since:
+                      rtl/bfc_ingest.sv, rtl/bfc_top.sv
+   FAIL  record       fail cell_area_um2, excepted_endpoints, power_mw, setup_slack_ns, wire_length_um
+                      (recorded: top-route-8)
+   SIGNOFF FAIL bfc_top (not signed off): 27 passed; failed: electrical, levels, record; open: slack
+
+DRC, LVS, antenna, gate simulation, equivalence, crossings, grid, IR drop and
+power (133.6 mW) pass, as do the bench, coverage and mutants. The two pending
+rows that nothing failed under (slew and fanout) were removed afterwards. The
+levels check read the tile's release report of d55d9f5, whose bench used the
+top RTL with the sample-word copies; the tile was judged again on the current
+RTL (runs/tile-release-1.rst). The record check compares with top-route-8,
+which stays the recorded run, since top-route-13 is worse on setup.
