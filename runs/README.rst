@@ -252,7 +252,7 @@ A record of each run is beside this file.
      - 0
      - not recorded
    * - `tile-release-1 <tile-release-1.rst>`_
-     - d55d9f5
+     - 49ba8ba
      - tile
      - sign-off with the release bars, SIGNOFF PASS
      - +0.107

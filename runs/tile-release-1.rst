@@ -5,9 +5,12 @@ tile-release-1: the tile judged with the release bars
 The tile of the current flow (commit d55d9f5) is the tile of tile-route-5 bit
 for bit: its 5_route database, GDS, LEF and three Liberty views equal those
 built before, and a clean ``make signoff`` of d55d9f5 rebuilt them equal again.
-It was judged with ``signoff run signoff/bfc_tile.toml --release -j 4 --out
+It was judged with ``signoff run signoff/bfc_tile.toml --release --out
 build/signoff/tile_release`` (10 minutes), which also compares the figures with
-runs/signoff.csv.
+runs/signoff.csv: first at commit d55d9f5, whose bench ran the top RTL with the
+ingest's sample-word copies, and again at commit 49ba8ba on the frozen RTL, after
+the top's levels check had found the first report older than that RTL. Both
+gave the same verdict and figures; the lines below are of the second.
 
 .. code-block:: text
 
