@@ -20,12 +20,12 @@ is signed off: its clean rebuild (run tile-route-5, commit 2f9d81d) gives
 SIGNOFF PASS with 27 checks, the current flow rebuilds it bit for bit (a clean
 build of commit d55d9f5 gave the same route database, GDS, LEF and Liberty),
 and the release bars pass on it too (run tile-release-1, SIGNOFF PASS with 29
-checks). The best routed top is
-still run top-route-8 (commit ff17362, on that tile): it passes 27 checks of its
-whole sign-off, DRC, LVS, antenna, gate simulation, equivalence, IR drop, power
-and levels among them, and leaves setup open by 0.367 ns on three endpoints and
-a few electrical pins. The figures below are those of top-route-8 unless a row
-names another run. The outline is 2,764.80 x 2,126.88 um (1.300:1).
+checks). The recorded top, and the best on setup, is still run top-route-8
+(commit ff17362, on that tile): it passes 27 checks of its whole sign-off, DRC,
+LVS, antenna, gate simulation, equivalence, IR drop, power and levels among
+them, and leaves setup open by 0.367 ns on three endpoints and a few electrical
+pins. Its figures are in `runs/signoff.csv`. The outline is 2,764.80 x
+2,126.88 um (1.300:1).
 
 The RTL is the frozen RTL of commit d45628a. A change for a reason from
 top-route-8's report, an own copy of the sample word at each ingest SRAM, was
