@@ -6,7 +6,7 @@ export THREADS
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 YOSYS := yosys
 FLOW := flow/common.tcl flow/settings.tcl
-TOP_FLOW := $(FLOW) flow/top_settings.tcl flow/spine.tcl
+TOP_FLOW := $(FLOW) flow/top_settings.tcl
 
 .PHONY: all tile top tile-views views signoff check-floorplan clean-tile clean-top FORCE
 .DEFAULT_GOAL := all

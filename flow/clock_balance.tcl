@@ -97,7 +97,7 @@ set target $top_clock_insertion
 dict for {branch flops} $groups {
   set pin [expr {[string match *dbITerm* $branch] ? $branch : [lindex $flops 0]}]
   set buffer [branch_buffer $pin]
-  set floor [expr {[mean_arrival $flops] - ($buffer eq "" ? 0.0 : [removable $buffer])}]
+  set floor [expr {[mean_arrival $flops] + [branch_lead $branch] - ($buffer eq "" ? 0.0 : [removable $buffer])}]
   set target [expr {max($target, min($floor - 0.05, $top_clock_insertion + $branch_follow))}]
 }
 puts [format "Clock balance: branch target %.3f ns" $target]
@@ -106,7 +106,7 @@ set index 0
 set moved 0
 set unmoved 0
 dict for {branch flops} $groups {
-  set offset [expr {[mean_arrival $flops] - $target}]
+  set offset [expr {[mean_arrival $flops] + [branch_lead $branch] - $target}]
   if {abs($offset) <= 0.1} continue
   set pin [expr {[string match *dbITerm* $branch] ? $branch : [lindex $flops 0]}]
   set buffer [branch_buffer $pin]

@@ -68,6 +68,17 @@ proc gate_of {iterm} {
   }
 }
 
+# How far ahead of the tree's target a branch runs: a gate's clock pin named in $branch_leads, else 0
+proc branch_lead {branch} {
+  global branch_leads
+  if {![info exists branch_leads] || ![string match *dbITerm* $branch]} { return 0.0 }
+  set name [[$branch getInst] getName]
+  foreach {pattern lead} $branch_leads {
+    if {[string match $pattern $name]} { return $lead }
+  }
+  return 0.0
+}
+
 # LEAF FANOUT
 # Liberty's fanout limit of 8 binds the tree too, and the tree builder can leave a buffer with more loads
 # (a gated root drove 32). Such a buffer gets a twin beside it, the loads on the far side of their spread

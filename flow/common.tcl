@@ -23,7 +23,6 @@ source flow/settings.tcl
 # The top's own settings follow the shared ones and override a few, so that they are no input of any tile stage
 if {$level eq "bfc_top"} {
   source flow/top_settings.tcl
-  source flow/spine.tcl
 }
 
 # VIEWS

@@ -14,7 +14,6 @@ unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design -slew_margin $place_repair_margin -cap_margin $place_repair_margin -match_cell_footprint
 set_case_analysis 0 $test_ports
-if {$level eq "bfc_top"} { align_spine }
 detailed_placement
 
 # SETUP REPAIR
@@ -22,7 +21,6 @@ detailed_placement
 repair_setup
 
 # LEGALIZATION
-if {$level eq "bfc_top"} { align_spine }
 detailed_placement
 optimize_mirroring
 check_placement -verbose

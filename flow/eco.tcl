@@ -49,8 +49,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_foo
 # DRIVER BUFFERS
 # With extracted parasitics loaded, the repair can size and swap but not buffer: a new net has no
 # parasitics to rebuild its tree from, and the resizer stops with RSZ-0075 (makeBufferedNet failed). A
-# weak driver on a long net that still misses setup, slew or capacitance therefore gets a buffer beside
-# it by hand, which takes the long wire.
+# weak driver on a long net that still misses setup, or on any net that misses slew or capacitance,
+# therefore gets a buffer beside it by hand, which takes the wire. A buf_1 of the fanout repair, on a net
+# under 150 um, stayed 18 fF over its limit.
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -69,7 +70,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [catch { get_nets -of_objects $pin } nets] || ![llength $nets]} continue
-    dict set candidates [get_full_name $nets] 1
+    dict set candidates [get_full_name $nets] setup
   }
 }
 sta::redirect_string_begin
@@ -80,12 +81,13 @@ foreach line [split $report "\n"] {
   if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
   set pins [get_pins -quiet $name]
   if {![llength $pins]} continue
-  dict set candidates [get_full_name [get_nets -of_objects $pins]] 1
+  dict set candidates [get_full_name [get_nets -of_objects $pins]] electrical
 }
 set driver_buffers 0
-foreach name [dict keys $candidates] {
+dict for {name reason} $candidates {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_span $net] < 150.0} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$reason eq "setup" && [net_span $net] < 150.0} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set master [[$driver getInst] getMaster]
@@ -96,7 +98,7 @@ foreach name [dict keys $candidates] {
     -buffer_name eco_drive_$driver_buffers -net_name eco_drive_${driver_buffers}_in
   incr driver_buffers
 }
-puts "Driver buffers: $driver_buffers on long nets that miss setup, slew or capacitance"
+puts "Driver buffers: $driver_buffers on long nets that miss setup and on nets that miss slew or capacitance"
 if {$driver_buffers} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
 }

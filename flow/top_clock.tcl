@@ -168,7 +168,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$target eq ""} { set target [expr {[tcl::mathfunc::max {*}[dict values $means]] + $branch_reserve}] }
   set delayed 0
   dict for {branch mean} $means {
-    set gap [expr {$target - $mean}]
+    set gap [expr {$target - [branch_lead $branch] - $mean}]
     if {$round > 0 && $gap < 0.08} continue
     incr branch_index
     if {[string match *dbITerm* $branch]} {

@@ -22,6 +22,10 @@ set top_clock_insertion 4.65         ;# mean at the top's flops, slow corner
 set branch_reserve 0.25              ;# delay in front of every branch that the ECO's balance may take out
 set branch_follow 0.15               ;# how far above the target the balance may move the tree
 set sram_clock_lead 0.30
+# The beam sum's return registers take the tile outputs, with over 4 ns of setup slack and 0.2 ns of hold
+# slack at the fast corner, and feed the four-input sum, the top's longest logic. Their branch runs early
+# by this much (slow corner).
+set branch_leads {u_beam_sum.u_return_gate.* 0.15}
 set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
 set clock_trunk_spacing 250.0
 
