@@ -519,10 +519,11 @@ between. A net with several sinks therefore gives one connection for each sink.
 The routed length of a connection is the sum, over its nets, of the shortest
 path along the routed wire from the point where it leaves the driver's pin to
 the point where it meets the sink's pin, and its Manhattan length runs from the
-first pin to the last. To keep within the rule, each spine register that serves
-one tile pin is placed in line with that pin, with any buffer or hold cell of
-the connection on the same line, at placement and again after the tree stage's
-hold repair.
+first pin to the last. The placer puts each spine register beside its pin, with
+no rule of its own. Registers moved in line with their pins were tried (run
+top-route-13): they stacked at the pins' x, left the later hold cells no room
+beside them and pulled the return registers away from the beam sum, so the
+alignment was taken out.
 
 Floorplan
 ---------
@@ -748,6 +749,11 @@ tiles, which are taken off the clock first:
 - A delay line at the clock pin, ending in a ``sg13g2_buf_16`` that drives the
   1.2 mm to the tree's root, brings the flops' mean arrival to 4.65 ns at the
   slow corner.
+- The beam sum's return branch is brought 0.15 ns short of the others. Its
+  registers take the tile outputs, which have over 4 ns of setup slack and
+  0.2 ns of hold slack at the fast corner, and feed the four-input sum, the
+  top's longest logic, which missed by 0.88 ns with the branches level (run
+  top-route-13).
 - Each SRAM clock pin hangs on a buffer of the register tree whose output comes
   about 0.3 ns ahead of the flops around the macro.
 - A trunk of ``sg13g2_buf_16`` stages along the middle of the spine, tapped from
@@ -758,9 +764,10 @@ tiles, which are taken off the clock first:
   the repair there, and on the extracted parasitics in the ECO. Each branch,
   SRAM and tile clock pin is measured and moved towards its target by removing
   a delay stage in front of its buffer, swapping one for a faster cell, or adding
-  one. The target is 4.65 ns, or up to 0.15 ns more where a branch that has no
-  stage left to remove is later. Branches balanced on the estimate came out up to
-  0.8 ns apart on the global routes (run top-route-10).
+  one. The target is 4.65 ns (less 0.15 ns for the return branch), or up to
+  0.15 ns more where a branch that has no stage left to remove is later.
+  Branches balanced on the estimate came out up to 0.8 ns apart on the global
+  routes (run top-route-10).
 
 The SRAMs keep their lead for hold at their data inputs. Every data and address
 pin with at least 2 ns of setup slack has its own hold delay cell, but the
@@ -775,7 +782,8 @@ compute-clock sinks:
 ==============================================  ====================================
 part                                            allowance
 ==============================================  ====================================
-top flops around the 4.65 ns target             4.50 to 4.80 ns
+top flops around the 4.65 ns target             4.50 to 4.80 ns (the return registers
+                                                4.35 to 4.65 ns)
 SRAM clock pins, 0.3 ns ahead of their flops    4.30 to 4.45 ns
 tile flops (the tile's own tree spreads 0.25    4.45 to 4.80 ns, from their pins at
 ns, 1.19 to 1.44 ns after its pin)              the top's mean less 1.33 ns
@@ -800,8 +808,9 @@ The ECO repairs the routed top on its extracted parasitics. There, the resizer
 can size cells and swap pins but cannot insert buffers: a net that it would
 buffer has no estimated route to rebuild, and it stops with ``RSZ-0075``
 (``makeBufferedNet failed``). The ECO therefore puts an ``sg13g2_buf_8`` by
-script beside the driver of every net over 150 um that still misses setup, slew
-or capacitance, so that the buffer drives the long wire.
+script beside the driver of every net over 150 um that still misses setup, and
+of every net that misses slew or capacitance, so that the buffer drives the
+wire.
 
 RTL freeze
 ----------
