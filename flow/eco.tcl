@@ -42,8 +42,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source flow/clock_balance.tcl
 # A few nets ended just over their slew and capacitance limits after the first ECO, so the repair keeps
-# a margin here.
+# a margin here. The antenna diodes of the route stage take some nets over eight loads, and the repair
+# split them with sg13g2_buf_1 cells that then drove field wires in up to 1.1 ns, since a new net has no
+# parasitics here (run top-route-15). Its buffers are therefore the strong ones only.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4]
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+unset_dont_use [list sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 
 # DRIVER BUFFERS
