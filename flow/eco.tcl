@@ -112,7 +112,10 @@ if {$driver_buffers} {
 # wire and cost 1.9 ns of setup that it could not see, since a new net has no parasitics here (run
 # top-route-14). Each endpoint that misses hold gets a delay cell of its own beside its pin instead, where
 # its setup slack can pay for the cell's slow-corner delay. Cells that fall short are followed by another
-# in the next round. Hold is repaired with the test controls free, as in the tree stage.
+# in the next round. Hold is repaired with the test controls free, as in the tree stage. Routed, hold came
+# out up to 0.13 ns below this estimate (run top-route-15), since the balance's new clock stages have no
+# parasitics here either, so the cells go in to a wider margin.
+set eco_hold_margin 0.15
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
 unset_case_analysis $test_ports
@@ -120,7 +123,7 @@ set hold_cells 0
 set hold_skipped {}
 for {set round 0} {$round < 4} {incr round} {
   set misses {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
     set pin [get_property $path endpoint]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
