@@ -44,10 +44,12 @@ source flow/clock_balance.tcl
 # A few nets ended just over their slew and capacitance limits after the first ECO, so the repair keeps
 # a margin here. The antenna diodes of the route stage take some nets over eight loads, and the repair
 # split them with sg13g2_buf_1 cells that then drove field wires in up to 1.1 ns, since a new net has no
-# parasitics here (run top-route-15). Its buffers are therefore the strong ones only.
-set_dont_use [concat $dont_use_cells sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4]
+# parasitics here (run top-route-15). Its buffers are therefore the strong ones only: with only the small
+# buffers barred it took a delay cell, which drove the same wire in 1.4 ns (run top-route-16).
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $dont_use_cells $weak_buffers]
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
-unset_dont_use [list sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4]
+unset_dont_use $weak_buffers
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 
 # DRIVER BUFFERS
