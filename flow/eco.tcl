@@ -33,14 +33,42 @@ proc net_pins {} {
 }
 
 # REPAIR
+# Each cell's place and master, and a legalization that moves only the cells that differ from them. Letting
+# the neighbours of 552 hold buffers move too sent 4,500 nets back to the router, and some came back with
+# detours several times their length.
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+proc legalize_changed {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 remove_fillers
 set before [net_pins]
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 global_route -start_incremental
+set placed [cell_places]
 source flow/clock_balance.tcl
+
+# The balance's stages are legalized at once, while the space beside their buffers is free. Legalized
+# together with the 2,746 hold cells that follow, some moved far enough to drive their wires in 0.4 to
+# 0.5 ns, and a branch ended 0.44 ns late (run top-route-16).
+legalize_changed $placed
+set placed [cell_places]
 # A few nets ended just over their slew and capacitance limits after the first ECO, so the repair keeps
 # a margin here. The antenna diodes of the route stage take some nets over eight loads, and the repair
 # split them with sg13g2_buf_1 cells that then drove field wires in up to 1.1 ns, since a new net has no
@@ -153,19 +181,8 @@ puts "Hold cells: $hold_cells at endpoints, [dict size $hold_skipped] endpoints 
 report_worst_slack -min -digits 3
 dict for {name reason} $hold_skipped { puts "  hold left at $name: [expr {$reason eq "port" ? "a port" : "no setup slack for a delay cell"}]" }
 
-# Only new and resized cells move in legalization. Letting the neighbours of 552 hold buffers move too
-# sent 4,500 nets back to the router, and some came back with detours several times their length.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# Only new and resized cells move in legalization
+legalize_changed $placed
 check_placement -verbose
 
 # Wires of nets whose pins changed, moved or were sized go, and those nets are routed again.

@@ -251,6 +251,36 @@ A record of each run is beside this file.
      - 0
      - 0
      - not recorded
+   * - `top-route-14 <top-route-14.rst>`_
+     - 9957796
+     - top
+     - GDS after ECO
+     - -0.660 (6_final), -1.418 (7_final)
+     - -1.684, -27.167
+     - -0.150, -0.150 (fast) at 6_final
+     - 0
+     - 0
+     - not recorded
+   * - `top-route-15 <top-route-15.rst>`_
+     - 53318e6
+     - top
+     - ECO on the 6_final of top-route-14
+     - -1.258
+     - -8.972
+     - -0.087, -0.035 (fast)
+     - 0
+     - 0
+     - not recorded
+   * - `top-route-16 <top-route-16.rst>`_
+     - 7b93add
+     - top
+     - ECO on the 6_final of top-route-14
+     - -0.721
+     - -5.275
+     - +0.039, +0.035 (fast)
+     - 0
+     - 0
+     - see release-1
    * - `tile-release-1 <tile-release-1.rst>`_
      - 49ba8ba
      - tile
