@@ -45,7 +45,10 @@ constraints.
        The lead stays for the ingest's write data, which has too little setup
        slack for a delay cell (specification, Clock tree). Run top-route-13
        meets hold at both corners (+0.022 ns at fast) with the SRAM clock pins
-       at 4.387 to 4.721 ns and a flat skew of 0.660 ns.
+       at 4.387 to 4.721 ns and a flat skew of 0.660 ns. Release 1.0 (run
+       release-1) meets hold at both corners (+0.057 ns at fast) with the SRAM
+       clock pins at 4.267 to 4.702 ns, but its flat skew is 0.754 ns, so R2
+       stays open.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -69,7 +72,8 @@ constraints.
        ``u_ingest.u_sram3`` to 62% and the gap beside the weight SRAM to 67% (run
        top-route-10), and was withdrawn. With the frozen RTL and the current
        tree stage the worst is the gap beside the weight SRAM at 61% (125 of
-       206, run top-route-13), so R3 is open again by one point.
+       206, run top-route-13; 126 of 206 in release 1.0, run release-1), so R3
+       is open again by one point.
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.
@@ -165,7 +169,10 @@ constraints.
        it measured 4.221 to 5.038 ns with a skew of 0.817 ns against 0.7 ns. With
        the tree balanced again on the global routes and in the ECO (run
        top-route-13) it measures 4.387 to 5.047 ns, a skew of 0.660 ns, with the
-       port registers at 4.556 to 5.047 ns inside the window: it passes.
+       port registers at 4.556 to 5.047 ns inside the window: it passes. In
+       release 1.0 (run release-1) the insertion is 4.267 to 5.022 ns and the
+       port registers are at 4.553 to 4.797 ns, inside the window, but the skew
+       is 0.754 ns, over its limit.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.

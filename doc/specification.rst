@@ -802,7 +802,12 @@ Slew and capacitance are repaired with a margin of 20% at placement and 30% at
 global route at the top (0 and 20% in the tile), since three repair buffers of
 the field ended 1 to 5% over 300 fF once extracted after a margin of 20% (run
 top-route-8). Hold is repaired at both corners with a margin of 0.05 ns after
-the tree, at global route and in the ECO.
+the tree and at global route. The ECO puts its own hold delay cells beside the
+endpoints that miss, to 0.15 ns on its estimate, where the endpoint's setup
+slack pays for the cell, since a delay cell that ``repair_timing -hold`` put
+on the trunk of a fanout tree drove 1 mm of field wire in 1.9 ns (run
+top-route-14), and routed hold came out up to 0.13 ns below the ECO's estimate
+(run top-route-15).
 
 The ECO repairs the routed top on its extracted parasitics. There, the resizer
 can size cells and swap pins but cannot insert buffers: a net that it would
@@ -810,7 +815,9 @@ buffer has no estimated route to rebuild, and it stops with ``RSZ-0075``
 (``makeBufferedNet failed``). The ECO therefore puts an ``sg13g2_buf_8`` by
 script beside the driver of every net over 150 um that still misses setup, and
 of every net that misses slew or capacitance, so that the buffer drives the
-wire.
+wire. For the same reason the ECO's design repair may use only
+``sg13g2_buf_8`` and ``sg13g2_buf_16``, and the clock balance's new stages
+are legalized before the repairs add their cells (runs top-route-15 to -18).
 
 RTL freeze
 ----------
