@@ -10,12 +10,12 @@ behaviour are defined in the gudja-bfc interface document, and the internal
 schedules in the gudja-bfc core specification.
 
 Every figure names the run that made it. The views described here are those of
-run top-route-8 (commit ff17362) on the tile of run tile-route-5 (commit
-2f9d81d). The block is not signed off: top-route-8 passes 27 checks of its
-sign-off but misses setup by 0.367 ns on three internal endpoints, leaves a few
-electrical pins over their limits, and its flat compute-clock skew is 0.817 ns
-against 0.7 ns. Release 1.0 has not been made: the current flow does not yet
-finish routing the top, so no later views exist.
+release 1.0, run release-1: one ``make signoff`` from a clean checkout of
+commit 7b93add, moved to commit c8a4416 before its ECO stage, so that they are
+the views of commit c8a4416. The block is not signed off. The tile passes its
+sign-off with the release bars, and the top misses setup by 0.658 ns on six
+internal endpoints, and the flat compute-clock skew by 0.054 ns (README,
+Targets and results).
 
 .. contents::
    :local:
@@ -137,10 +137,9 @@ on top of it.
 =======================  ==========================================  ======================
 figure                   measured                                    run
 =======================  ==========================================  ======================
-top level, worst rail    0.415%                                      top-route-8
-tile, worst rail         0.261%                                      tile-route-5
-both levels              0.676%                                      sum of the two runs
-top level, per rail      VSS 0.415% (4.98 mV), VDD 0.171% (2.05 mV)  top-route-7, same grid
+top level, worst rail    0.30% (VSS 3.61 mV, VDD 0.17%, 2.08 mV)     release-1
+tile, worst rail         0.261% (3.13 mV)                            release-1
+both levels              0.56%                                       sum of the two
 =======================  ==========================================  ======================
 
 The top-level analysis counts each tile as one instance of 16.47 mW, the power
@@ -149,8 +148,8 @@ of its own run. It does not see the current distribution inside the tile.
 Workload power
 --------------
 
-The workload power is 130.9 mW (run top-route-8), with the four tiles at
-16.5 mW each (run tile-route-5). It is computed at the typical corner in mode
+The workload power is 133.4 mW (run release-1), with the four tiles at
+16.5 mW each (the tile of the same run). It is computed at the typical corner in mode
 ``func`` with ``clk`` at 137.5 MHz and ``fabric_clk`` at 100 MHz, from the
 activity of the testbench's sustained workload at one sample set every four
 cycles. That activity comes from a simulation without cell delays, so glitch
@@ -183,48 +182,45 @@ block places its own port registers. The block in turn keeps every sink at most
 5.1 ns after the pin.
 
 A chip flop clocked earlier than the window breaks hold against the block's
-inputs and outputs. The Liberty's hold arcs on ``s_axis_*`` reach 3.75 ns at
+inputs and outputs. The Liberty's hold arcs on ``s_axis_*`` reach 3.57 ns at
 the slow corner for this reason.
 
 ================================================  ==================  ===================================
 figure, slow corner                               measured            run
 ================================================  ==================  ===================================
-insertion, every flop and SRAM, flat              4.221 to 5.038 ns   top-route-8 with tile-route-5
-port registers, flat                              4.440 to 4.750 ns   top-route-8 with tile-route-5
-skew, flat (0.7 ns at most)                       0.817 ns            top-route-8 with tile-route-5
-skew of the top's flops, SRAMs, each tile         0.793, 0.465,       top-route-8, tile-route-5
+insertion, every flop and SRAM, flat              4.267 to 5.022 ns   release-1
+port registers, flat                              4.553 to 4.797 ns   release-1
+skew, flat (0.7 ns at most)                       0.754 ns            release-1
+skew of the top's flops, SRAMs, each tile         0.580, 0.434,       release-1
                                                   0.246 ns
-top flops                                         4.245 to 5.038 ns,  top-route-8
-                                                  mean 4.649 ns
-SRAM clock pins                                   4.221 to 4.687 ns   top-route-8
-tile clock pins                                   3.055 to 3.154 ns   top-route-8
-tile's own insertion                              1.192 to 1.437 ns   tile-route-5
+top flops                                         4.442 to 5.022 ns,  release-1
+                                                  mean 4.697 ns
+SRAM clock pins                                   4.267 to 4.702 ns   release-1
+tile clock pins                                   3.293 to 3.334 ns   release-1
+tile's own insertion                              1.192 to 1.437 ns   release-1
 ================================================  ==================  ===================================
 
-At the typical corner the top's flops see ``clk`` at 2.716 to 3.276 ns and at
-the fast corner at 1.864 to 2.276 ns (run top-route-8). The skew miss of those
-views came from the ingest's read-register branches, which stayed the latest.
-The current flow, whose top is not handed off yet, balances the tree again on
-the global routes and in the ECO: run top-route-13 measures 4.387 to 5.047 ns
-at the slow corner, a skew of 0.660 ns, with the port registers at 4.556 to
-5.047 ns, inside the window the chip must match.
+At the typical corner the top's flops see ``clk`` at 2.823 to 3.168 ns and at
+the fast corner at 1.921 to 2.194 ns (run release-1). The skew misses its limit by 0.054 ns between the earliest SRAM
+clock pin and the latest top flops. The port registers lie inside the window
+that the chip must match, and every sink is under 5.1 ns.
 
 Fabric clock
 ------------
 
 ``fabric_clk`` reaches 95 flops: the FIFO's read side with the output register,
-and the synchronizers on that side. They see it at 0.527 to 0.567 ns after the pin at the slow
-corner, mean 0.537 ns (run top-route-8). The specification sets no window for
+and the synchronizers on that side. They see it at 0.611 to 0.650 ns after the pin at the slow
+corner, mean 0.620 ns (run release-1). The specification sets no window for
 it. The ``m_axis_vis_*`` budgets are against that mean, so the chip's flops on
-this stream should see ``fabric_clk`` about 0.54 ns after the block's pin.
+this stream should see ``fabric_clk`` about 0.62 ns after the block's pin.
 
 Ports and budgets
 =================
 
 Every budget is against the mean clock arrival at the block's registers of
 that clock. The written SDC names the register clock pin that stands for the
-mean: ``u_beam_sum.return_data[0][36]$_DFF_P_/CLK`` for ``clk`` and
-``u_vis_fifo.m_axis_vis_tdata[58]$_DFFE_PN0P_/CLK`` for ``fabric_clk``. Every
+mean: ``u_flagger.g_group[6].flags_q[12]$_DFF_PN0_/CLK`` for ``clk`` and
+``u_fabric_rst_sync.meta$_DFF_PN0_/CLK`` for ``fabric_clk`` (run release-1). Every
 input is driven by ``sg13g2_buf_4`` and every output loaded with 10 fF.
 
 ========================================  ==============  ======================  ======================
@@ -289,13 +285,13 @@ chains are stitched by placement, and none mixes the two clock domains.
 ==========  =====================================  ==============  ===========  ======================
 chain       ports                                  shift clock     flops        run
 ==========  =====================================  ==============  ===========  ======================
-0 to 3      ``scan_in[k]`` through ``u_tileK`` to  ``clk``         3,809 each   tile-route-5
+0 to 3      ``scan_in[k]`` through ``u_tileK`` to  ``clk``         3,809 each   release-1
             ``scan_out[k]``
-4           ``scan_in[4]`` to ``scan_out[4]``,     ``clk``         2,828        top-route-8
+4           ``scan_in[4]`` to ``scan_out[4]``,     ``clk``         2,828        release-1
             the top's compute flops, north half
-5           ``scan_in[5]`` to ``scan_out[5]``,     ``clk``         2,828        top-route-8
+5           ``scan_in[5]`` to ``scan_out[5]``,     ``clk``         2,828        release-1
             south half
-fabric      ``scan_in_fabric`` to                  ``fabric_clk``  88           top-route-8
+fabric      ``scan_in_fabric`` to                  ``fabric_clk``  88           release-1
             ``scan_out_fabric``
 ==========  =====================================  ==============  ===========  ======================
 
@@ -303,20 +299,19 @@ Both shift clocks run at 25 MHz in mode ``shift``. ``scan_en`` high makes every
 scan flop shift and opens every clock gate. ``test_mode`` high holds both resets
 inactive. Shift is ``scan_en`` and ``test_mode`` both high, functional operation
 both low. The constraints have no capture mode of their own. The project's scan
-flush passes through every chain on the netlist of top-route-8.
+flush passes through every chain on the netlist of release-1.
 
-The current RTL adds 128 compute-domain flops to the ingest, so the top's
-chains change length once it is routed again. Since the chains follow
-placement, test patterns must be generated on the netlist that is handed off.
+Since the chains follow placement, test patterns must be generated on the
+netlist that is handed off.
 
 Hand-off files
 ==============
 
 ``make views`` copies the final views of both levels into the hand-off folder.
-The top's files come from the database after its ECO stage (``7_final``) of run
-top-route-8, built at commit ff17362. The tile's files, delivered beside them
-for flat analysis, come from run tile-route-5 at commit 2f9d81d, which the
-current flow rebuilds bit for bit.
+Both levels' files come from run release-1 (commit c8a4416): the top's from the
+database after its ECO stage (``7_final``), and the tile's, delivered beside
+them for flat analysis, from its final database (``6_final``), which is the
+tile of run tile-route-5 rebuilt bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -329,29 +324,29 @@ current flow rebuilds bit for bit.
      - Layout of the whole block, with the tiles' layout and the kit's SRAM
        and standard-cell layouts merged in. The chip's stream-out must not add
        a second copy of those kit cells.
-     - top-route-8, ff17362
+     - release-1, c8a4416
    * - ``bfc_top.lef``
      - Abstract with every used layer blocked over the block (``-bloat_occupied_layers``)
-     - top-route-8, ff17362
+     - release-1, c8a4416
    * - ``bfc_top_slow.lib``, ``bfc_top_typ.lib``, ``bfc_top_fast.lib``
      - Timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C
-     - top-route-8, ff17362
+     - release-1, c8a4416
    * - ``bfc_top.v``, ``bfc_top_power.v``
      - Netlist without and with supply pins. It instantiates ``bfc_tile`` four
        times and the kit's ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (8) and
        ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (5).
-     - top-route-8, ff17362
+     - release-1, c8a4416
    * - ``bfc_top_slow.spef``, ``bfc_top_typ.spef``, ``bfc_top_fast.spef``
      - Parasitics of the top level per corner
-     - top-route-8, ff17362
+     - release-1, c8a4416
    * - ``bfc_top_func.sdc``, ``bfc_top_shift.sdc``
      - Constraints of each mode as the timer read them on the routed block,
        with the port budgets tied to the reference pins named above. They
        need no project script.
-     - top-route-8, ff17362
+     - release-1, c8a4416
    * - ``bfc_tile.*``
      - The same set for the tile
-     - tile-route-5, 2f9d81d
+     - release-1, c8a4416
 
 Timing models
 =============
@@ -359,23 +354,23 @@ Timing models
 Each Liberty view is written by OpenSTA's ``write_timing_model`` from the routed
 block, one corner per session. Each session reads that corner's parasitics of
 the top level, the kit's standard-cell view, the kit's SRAM views of the
-corner, and the tile's own model of the same corner (run tile-route-5). The fast
+corner, and the tile's own model of the same corner (run release-1). The fast
 session uses the SRAM views at 1.32 V and -55 C, because the kit's SRAM views
 stop there, against -40 C for the standard cells. The views are written
 without the ports' driving cell, which would otherwise be counted into every
 arc.
 
 The clock insertion is inside the arcs. The ``clk`` pin carries
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (4.221 and 5.038 ns
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (4.267 and 5.022 ns
 for a rising edge at the slow corner), clock to output on ``m_axis_beam_*`` is
-5.26 to 5.76 ns at 1 fF, and the ``s_axis_*`` setup arcs are negative (-3.68 to
--1.46 ns) with hold arcs of 2.90 to 3.75 ns (slow view). The chip must not add
+5.53 to 5.92 ns at the smallest load, and the ``s_axis_*`` setup arcs are negative
+(-3.49 to -1.62 ns) with hold arcs of 2.86 to 3.57 ns (slow view, run release-1). The chip must not add
 the block's insertion a second time as a clock latency.
 
 What the models leave out:
 
-- Paths inside the block. The top's internal setup miss of -0.367 ns (run
-  top-route-8) does not appear in any arc.
+- Paths inside the block. The top's internal setup miss of -0.658 ns (run
+  release-1) does not appear in any arc.
 - Dependence on input slew. Setup and hold are scalar, and clock to output
   depends on the load only.
 - The reset inputs' real constraint. ``rst_n`` and ``fabric_rst_n`` appear as
@@ -389,10 +384,10 @@ Some figures rest on estimates or on abstract models:
   capacitance scaled by 1.12 and 0.88, and resistance unscaled. Every slow
   and fast figure of the top, sign-off included, uses them.
 - Inside the top's views and sign-off each tile is its own Liberty model.
-  The flat timing with both levels' netlists and parasitics (top-route-8 with
-  tile-route-5) agrees: ``func`` at the slow corner misses only on the top's
-  own paths above, and ``func`` at the fast corner and ``shift`` at both
-  corners pass, with hold at +0.000 ns at the fast corner.
+  The flat timing with both levels' netlists and parasitics (run release-1)
+  agrees: ``func`` at the slow corner misses only on the top's own paths
+  above, and ``func`` at the fast corner and ``shift`` at both corners pass,
+  with hold at +0.057 ns at the fast corner.
 - Power is computed at the typical corner only, with each tile as the fixed
   16.47 mW of its own run.
 - The static drop of the top treats each tile as one lumped load, as described
@@ -405,58 +400,13 @@ Neither the top's LEF nor the tile's carries antenna figures: there is no
 ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` or partial ratio on any pin, because
 OpenROAD's abstract writes none. The block protects its pins inside instead.
 
-From commit 86b8d32 the route stage puts an ``sg13g2_antennanp`` diode
-(diffusion 2.0154 um2) beside every input port, so the chip's wire on an input
+The route stage puts an ``sg13g2_antennanp`` diode (diffusion 2.0154 um2)
+beside every input port, 145 in run release-1, so the chip's wire on an input
 discharges into that diode whatever the wire inside. Every output is driven by
-a buffer near its pin, whose drain diffusion is on the net. No routed top of
-that flow has been handed off yet.
-
-The hand-off views of top-route-8 predate the port diodes. There every port
-meets exactly one cell inside the block, so the chip's wire on a pin sees one
-gate or one driver, and the block's own antenna check passes on the inside part
-of every net:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 24 20
-
-   * - ports
-     - first cell inside
-     - gate or diffusion
-     - from the pin
-   * - ``s_axis_*`` (131), ``scan_in[4]``, ``scan_in[5]``, ``clk``
-     - ``sg13g2_dlygate4sd3_1``
-     - gate 0.1092 um2
-     - 7.6 to 58 um
-   * - ``rst_n``, ``fabric_rst_n``, ``m_axis_vis_tready``, ``scan_en``,
-       ``scan_in_fabric``
-     - ``sg13g2_buf_1``
-     - gate 0.1807 um2
-     - 8 to 16 um
-   * - ``test_mode``
-     - ``sg13g2_buf_2``
-     - gate 0.2132 um2
-     - 8 um
-   * - ``scan_in[0]`` to ``scan_in[3]``
-     - ``sg13g2_buf_8``
-     - gate 0.7254 um2
-     - 171 to 1,223 um
-   * - ``fabric_clk``
-     - ``sg13g2_buf_16``
-     - gate 1.4508 um2
-     - 392 um
-   * - every output (114)
-     - ``sg13g2_buf_1``
-     - diffusion 0.7086 um2
-     - 7.2 to 23 um
-
-Distances are Manhattan, from the pin's centre to the cell's origin (run
-top-route-8). For all ports but five, the wire inside is at most 58 um, so the
-antenna of each net is set by the chip's wire outside. ``scan_in[0]`` to
-``scan_in[3]`` and ``fabric_clk`` run up to 1.2 mm inside before their first
-gate, so the chip's wire adds to that inside wire. ``scan_in[1]`` and
-``scan_in[2]`` have an ``sg13g2_antennanp`` diode (diffusion 2.0154 um2) beside
-their buffer, and the other three have none.
+a buffer near its pin, whose drain diffusion is on the net. The block's own
+antenna check passes on the inside part of every net (run release-1). The chip
+therefore needs to check only its own wire on each pin, against one diode on
+an input and one driver's diffusion on an output.
 
 The tile's pins have no antenna figures either, so the top's antenna check
 cannot see the gates behind a tile input. The flow therefore places a diode

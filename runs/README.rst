@@ -259,7 +259,7 @@ A record of each run is beside this file.
      - -1.684, -27.167
      - -0.150, -0.150 (fast) at 6_final
      - 0
-     - 0
+     - not run
      - not recorded
    * - `top-route-15 <top-route-15.rst>`_
      - 53318e6
@@ -269,7 +269,7 @@ A record of each run is beside this file.
      - -8.972
      - -0.087, -0.035 (fast)
      - 0
-     - 0
+     - not run
      - not recorded
    * - `top-route-16 <top-route-16.rst>`_
      - 7b93add
@@ -279,8 +279,18 @@ A record of each run is beside this file.
      - -5.275
      - +0.039, +0.035 (fast)
      - 0
+     - not run
+     - not recorded
+   * - `top-route-18 <top-route-18.rst>`_
+     - c8a4416
+     - top
+     - ECO on the 6_final of top-route-14, figures recorded
+     - -0.658
+     - -1.648
+     - +0.104, +0.057 (fast)
      - 0
-     - see release-1
+     - not run
+     - 847,078
    * - `tile-release-1 <tile-release-1.rst>`_
      - 49ba8ba
      - tile
@@ -291,3 +301,13 @@ A record of each run is beside this file.
      - 0
      - 0
      - 520,101
+   * - `release-1 <release-1.rst>`_
+     - 7b93add, ECO at c8a4416
+     - both
+     - make signoff: GDS, views, sign-off with the release bars (tile PASS, top FAIL on setup)
+     - -0.658 (top), +0.107 (tile)
+     - -1.648 (top)
+     - +0.057 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 847,078 (top), 520,101 (tile)

@@ -56,12 +56,11 @@ into the ingest's squared-power registers. On the worst path,
 net, and that cell drives the field wire in 1.487 ns. The ECO's hold cells now
 sit beside their endpoints, but the tree stage and the route stage still use
 ``repair_timing -hold``, which can put a delay cell in front of a long wire.
-Hold at those stages should go the same way as in the ECO. That was not done
-in this session.
+Hold at those stages should go the same way as in the ECO, which is not done
+yet.
 
 The spine net length is 138 of 1,328 connections over 1.3 (``make
 check-net-length`` on this database): feed connections from ``u_feed`` to the
-tile inputs through one ECO hold cell that legalization put up to 40 um off
-the line, worst 5.14 (95.3 um routed for 18.5 um). The ECO's margin of
-0.15 ns gives such cells to tile inputs whose hold was already met.
+tile inputs through one ECO hold cell that legalization put off the line, worst 7.46 (106.9 um routed for 14.3 um). The ECO's margin of
+0.15 ns gives a cell to every tile input under that margin on its estimate.
 ``make check-tile-abstract`` passes.
