@@ -140,46 +140,11 @@ if {$driver_buffers} {
 # HOLD
 # repair_timing -hold put one of its delay cells on the trunk of a fanout tree, where it took over 1 mm of
 # wire and cost 1.9 ns of setup that it could not see, since a new net has no parasitics here (run
-# top-route-14). Each endpoint that misses hold gets a delay cell of its own beside its pin instead, where
-# its setup slack can pay for the cell's slow-corner delay. Cells that fall short are followed by another
-# in the next round. Hold is repaired with the test controls free, as in the tree stage. Routed, hold came
-# out up to 0.13 ns below this estimate (run top-route-15), since the balance's new clock stages have no
-# parasitics here either, so the cells go in to a wider margin.
+# top-route-14), so each endpoint that misses hold gets delay cells of its own beside its pin. Routed, hold
+# came out up to 0.13 ns below this estimate (run top-route-15), since the balance's new clock stages have
+# no parasitics here either, so the cells go in to a wider margin.
 set eco_hold_margin 0.15
-set test_ports [get_ports scan_en]
-if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
-unset_case_analysis $test_ports
-set hold_cells 0
-set hold_skipped {}
-for {set round 0} {$round < 4} {incr round} {
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-    set pin [get_property $path endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      dict set hold_skipped [get_full_name $pin] port
-      continue
-    }
-    dict set misses [get_full_name $pin] $iterm
-  }
-  if {![dict size $misses]} break
-  dict for {name iterm} $misses {
-    # about 0.11 ns at the fast corner and 0.25 ns at the slow corner, which setup pays
-    if {[get_property [get_pins $name] slack_max] < 0.25 + $setup_margin} {
-      dict set hold_skipped $name setup
-      continue
-    }
-    lassign [$iterm getAvgXY] - x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$hold_cells -net_name eco_hold_${hold_cells}_out
-    incr hold_cells
-  }
-}
-set_case_analysis 0 $test_ports
-puts "Hold cells: $hold_cells at endpoints, [dict size $hold_skipped] endpoints left"
-report_worst_slack -min -digits 3
-dict for {name reason} $hold_skipped { puts "  hold left at $name: [expr {$reason eq "port" ? "a port" : "no setup slack for a delay cell"}]" }
+endpoint_hold_cells $eco_hold_margin 4 eco_hold
 
 # Only new and resized cells move in legalization
 legalize_changed $placed
