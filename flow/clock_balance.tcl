@@ -53,9 +53,16 @@ proc move_branch {buffer offset name} {
     set offset [expr {$offset - $delay}]
     incr moved
   }
-  if {$offset < -0.1} {
+  # An early branch gains stages until the gap is closed: one stage alone, sized to the gap, left an SRAM
+  # clock pin 0.14 ns early when 0.42 ns was missing (run release-1). Each stage is measured once it is in.
+  set chained 0
+  while {$offset < -0.07 && $chained < 3} {
     lassign [center_um $buffer] x y
-    delay_pin [$buffer findITerm A] [expr {-$offset}] $name [expr {$x - 4}] $y
+    set before [arrival [$buffer findITerm X]]
+    delay_pin [$buffer findITerm A] [expr {-$offset}] [expr {$chained ? "${name}_$chained" : $name}] \
+      [expr {$x - 4 - 4 * $chained}] $y
+    set offset [expr {$offset + [arrival [$buffer findITerm X]] - $before}]
+    incr chained
     incr moved
   }
   return $moved
@@ -122,7 +129,8 @@ foreach sram [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13
   set pin [clock_pin $sram]
   set offset [expr {[arrival $pin] - ($target - $sram_clock_lead)}]
   set buffer [branch_buffer $pin]
-  if {abs($offset) <= 0.1 || $buffer eq ""} continue
+  # The earliest SRAM pin sets the flat skew (release-1), so an SRAM is moved from 0.07 ns early.
+  if {($offset >= -0.07 && $offset <= 0.1) || $buffer eq ""} continue
   incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
 }
 

@@ -42,7 +42,7 @@ repair_setup
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
 if {$level eq "bfc_top"} {
-  # The top's delay cells go beside the endpoints (endpoint_hold_cells in flow/repair.tcl)
+  # The top's delay cells go in front of single load pins (endpoint_hold_cells in flow/repair.tcl)
   endpoint_hold_cells $hold_margin 4 tree_hold
 } else {
   unset_case_analysis $test_ports

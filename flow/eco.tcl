@@ -62,6 +62,26 @@ remove_fillers
 set before [net_pins]
 global_route -start_incremental
 set placed [cell_places]
+source flow/clock_procs.tcl
+
+# Clock arrival (slow) at each flop, SRAM and tile clock pin, by instance
+proc sink_arrivals {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [clock_pin $inst]
+    } elseif {[string match sg13g2_*df* [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$iterm eq "NULL" || [catch { arrival $iterm } time]} continue
+    dict set times [$inst getName] $time
+  }
+  return $times
+}
+set clock_before [sink_arrivals]
 source flow/clock_balance.tcl
 
 # The balance's stages are legalized at once, while the space beside their buffers is free. Legalized
@@ -69,6 +89,13 @@ source flow/clock_balance.tcl
 # 0.5 ns, and a branch ended 0.44 ns late (run top-route-16).
 legalize_changed $placed
 set placed [cell_places]
+# The sinks whose clock moved in the balance: their clock nets were edited, and an edited net has no
+# parasitics here, so their timing is known less well than the rest's until the level is extracted again.
+set uncertain {}
+dict for {name time} [sink_arrivals] {
+  if {![dict exists $clock_before $name] || abs($time - [dict get $clock_before $name]) > 0.005} { dict set uncertain $name 1 }
+}
+puts "Clock balance: [dict size $uncertain] of [dict size $clock_before] clock sinks moved"
 # A few nets ended just over their slew and capacitance limits after the first ECO, so the repair keeps
 # a margin here. The antenna diodes of the route stage take some nets over eight loads, and the repair
 # split them with sg13g2_buf_1 cells that then drove field wires in up to 1.1 ns, since a new net has no
@@ -140,11 +167,14 @@ if {$driver_buffers} {
 # HOLD
 # repair_timing -hold put one of its delay cells on the trunk of a fanout tree, where it took over 1 mm of
 # wire and cost 1.9 ns of setup that it could not see, since a new net has no parasitics here (run
-# top-route-14), so each endpoint that misses hold gets delay cells of its own beside its pin. Routed, hold
+# top-route-14), so each endpoint that misses hold gets delay cells of its own (flow/repair.tcl). Routed, hold
 # came out up to 0.13 ns below this estimate (run top-route-15), since the balance's new clock stages have
-# no parasitics here either, so the cells go in to a wider margin.
+# no parasitics here either, so paths that start or end at a sink whose clock the balance moved are
+# repaired to a wider margin. With that margin on every path, 2,746 cells went in, and those on the spine's
+# feed connections, legalized off the line between register and tile pin, made 138 of its connections
+# over 1.3 times their length (run release-1).
 set eco_hold_margin 0.15
-endpoint_hold_cells $eco_hold_margin 4 eco_hold
+endpoint_hold_cells $hold_margin 4 eco_hold $eco_hold_margin $uncertain
 
 # Only new and resized cells move in legalization
 legalize_changed $placed
