@@ -7,6 +7,10 @@
 
 source flow/clock_procs.tcl
 if {![info exists balance_name]} { set balance_name clk_balance_delay }
+# The ECO's balance is the last, so it chains up to three stages in front of an early branch and moves an
+# SRAM clock pin from 0.07 ns early: with one stage sized to the gap, an SRAM pin that lacked 0.42 ns got
+# 0.28 ns and set the flat skew at 0.754 ns (run release-1). The balance on the global routes keeps one stage.
+if {![info exists balance_chain]} { set balance_chain 0 }
 
 # The buffer that a branch's delay goes in front of: the tap beside a gate, the free flops' own buffer or
 # an SRAM's clock buffer. "" where the tree stage gave the branch none.
@@ -53,8 +57,16 @@ proc move_branch {buffer offset name} {
     set offset [expr {$offset - $delay}]
     incr moved
   }
-  # An early branch gains stages until the gap is closed: one stage alone, sized to the gap, left an SRAM
-  # clock pin 0.14 ns early when 0.42 ns was missing (run release-1). Each stage is measured once it is in.
+  global balance_chain
+  if {!$balance_chain} {
+    if {$offset < -0.1} {
+      lassign [center_um $buffer] x y
+      delay_pin [$buffer findITerm A] [expr {-$offset}] $name [expr {$x - 4}] $y
+      incr moved
+    }
+    return $moved
+  }
+  # Each stage is measured once it is in, and the next one sized to what is still missing.
   set chained 0
   while {$offset < -0.07 && $chained < 3} {
     lassign [center_um $buffer] x y
@@ -129,8 +141,8 @@ foreach sram [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13
   set pin [clock_pin $sram]
   set offset [expr {[arrival $pin] - ($target - $sram_clock_lead)}]
   set buffer [branch_buffer $pin]
-  # The earliest SRAM pin sets the flat skew (release-1), so an SRAM is moved from 0.07 ns early.
-  if {($offset >= -0.07 && $offset <= 0.1) || $buffer eq ""} continue
+  set early [expr {$balance_chain ? -0.07 : -0.1}]
+  if {($offset >= $early && $offset <= 0.1) || $buffer eq ""} continue
   incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
 }
 

@@ -41,14 +41,9 @@ clock_report $build/reports/4_cts_clock.txt
 repair_setup
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
-if {$level eq "bfc_top"} {
-  # The top's delay cells go in front of single load pins (endpoint_hold_cells in flow/repair.tcl)
-  endpoint_hold_cells $hold_margin 4 tree_hold
-} else {
-  unset_case_analysis $test_ports
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
-  set_case_analysis 0 $test_ports
-}
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
+set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering

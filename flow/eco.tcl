@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/repair.tcl
+source flow/hold.tcl
 
 set ::clock_tree_built 1
 read_db $build/6_final.odb
@@ -82,6 +83,7 @@ proc sink_arrivals {} {
   return $times
 }
 set clock_before [sink_arrivals]
+set balance_chain 1
 source flow/clock_balance.tcl
 
 # The balance's stages are legalized at once, while the space beside their buffers is free. Legalized
@@ -105,7 +107,12 @@ set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg
 set_dont_use [concat $dont_use_cells $weak_buffers]
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
 unset_dont_use $weak_buffers
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+# Setup is repaired by sizing alone. Sizing keeps each net's extracted parasitics, but a pin swap, a clone
+# or a removed buffer reconnects nets, and a reconnected net loses them: in run release-1 this repair
+# reached +0.001 ns by swapping pins on 22 instances along the set word's field wires, and the routed
+# level came out at -0.658 ns on the same paths, which the driver buffers below then never saw.
+set sizing_only {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint {*}$sizing_only
 
 # DRIVER BUFFERS
 # With extracted parasitics loaded, the repair can size and swap but not buffer: a new net has no
@@ -161,7 +168,7 @@ dict for {name reason} $candidates {
 }
 puts "Driver buffers: $driver_buffers on long nets that miss setup and on nets that miss slew or capacitance"
 if {$driver_buffers} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint {*}$sizing_only
 }
 
 # HOLD

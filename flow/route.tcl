@@ -123,13 +123,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_foo
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
 set test_ports [get_ports scan_en]
 if {$level eq "bfc_top"} { set test_ports [get_ports {scan_en test_mode}] }
-if {$level eq "bfc_top"} {
-  endpoint_hold_cells $hold_margin 4 route_hold
-} else {
-  unset_case_analysis $test_ports
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
-  set_case_analysis 0 $test_ports
-}
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint
+set_case_analysis 0 $test_ports
 # The top's repair moves enough cells in legalization (up to 190 um) that an incremental global route
 # of the moved nets ran on one thread for over 40 minutes, so the top is routed globally again as a whole.
 # Its congestion iterations run on one thread too, and 100 of them had not ended after 15 minutes, so
