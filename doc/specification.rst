@@ -767,7 +767,11 @@ tiles, which are taken off the clock first:
   one. The target is 4.65 ns (less 0.15 ns for the return branch), or up to
   0.15 ns more where a branch that has no stage left to remove is later.
   Branches balanced on the estimate came out up to 0.8 ns apart on the global
-  routes (run top-route-10).
+  routes (run top-route-10). The ECO's balance, the last, adds up to three
+  stages in front of an early branch, each measured before the next is sized,
+  and moves an SRAM clock pin from 0.07 ns early: with one stage sized to the
+  gap, an SRAM pin that lacked 0.42 ns got 0.28 ns and set the flat skew at
+  0.754 ns (run release-1; 0.670 ns in run top-route-21).
 
 The SRAMs keep their lead for hold at their data inputs. Every data and address
 pin with at least 2 ns of setup slack has its own hold delay cell, but the
@@ -802,22 +806,42 @@ Slew and capacitance are repaired with a margin of 20% at placement and 30% at
 global route at the top (0 and 20% in the tile), since three repair buffers of
 the field ended 1 to 5% over 300 fF once extracted after a margin of 20% (run
 top-route-8). Hold is repaired at both corners with a margin of 0.05 ns after
-the tree and at global route. The ECO puts its own hold delay cells beside the
-endpoints that miss, to 0.15 ns on its estimate, where the endpoint's setup
-slack pays for the cell, since a delay cell that ``repair_timing -hold`` put
-on the trunk of a fanout tree drove 1 mm of field wire in 1.9 ns (run
-top-route-14), and routed hold came out up to 0.13 ns below the ECO's estimate
-(run top-route-15).
+the tree and at global route, by ``repair_timing -hold``. One delay cell per
+endpoint there instead put 2,500 cells after the tree, crowded the SRAM pin
+channels, and left the global route after the route stage's repair with
+overflow that its antenna repair did not get through in 50 minutes (runs
+top-route-19 and -20).
 
-The ECO repairs the routed top on its extracted parasitics. There, the resizer
-can size cells and swap pins but cannot insert buffers: a net that it would
-buffer has no estimated route to rebuild, and it stops with ``RSZ-0075``
-(``makeBufferedNet failed``). The ECO therefore puts an ``sg13g2_buf_8`` by
-script beside the driver of every net over 150 um that still misses setup, and
-of every net that misses slew or capacitance, so that the buffer drives the
-wire. For the same reason the ECO's design repair may use only
-``sg13g2_buf_8`` and ``sg13g2_buf_16``, and the clock balance's new stages
-are legalized before the repairs add their cells (runs top-route-15 to -18).
+The ECO repairs the routed top on its extracted parasitics, and only with
+moves that keep them. A net whose pins are reconnected loses its extracted
+parasitics, and the timing then sees it with no wire: in run release-1 the
+ECO's setup repair reached +0.001 ns on its estimate by swapping pins on 22
+instances along the set word's field wires, and the routed level came out at
+-0.658 ns on the same paths. Setup is therefore repaired by sizing alone (no
+pin swaps, clones, new or removed buffers). The resizer cannot insert
+buffers there anyway: a net that it would buffer has no estimated route to
+rebuild, and it stops with ``RSZ-0075`` (``makeBufferedNet failed``). The ECO
+puts an ``sg13g2_buf_8`` by script beside the driver of every net over 150 um
+on a path within 0.2 ns of failing setup, and of every net that misses slew
+or capacitance, so that the buffer drives the wire. For the same reason the
+ECO's design repair may use only ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and
+the clock balance's new stages are legalized before the repairs add their
+cells (runs top-route-15 to -18).
+
+The ECO's hold cells go in front of single load pins: for each endpoint that
+misses, the pin of its worst hold path nearest the endpoint whose own setup
+slack pays for the cell, so the cell drives that pin alone and takes no wire
+of the net (a delay cell that ``repair_timing -hold`` put on the trunk of a
+fanout tree drove 1 mm of field wire in 1.9 ns, run top-route-14). The margin
+is 0.05 ns, and 0.15 ns on paths that start or end at a sink whose clock the
+balance moved, since routed hold came out up to 0.13 ns below the ECO's
+estimate there (run top-route-15). In run top-route-21 the balance moved the
+clock of 5,113 of 5,680 sinks, so the wider margin applied almost everywhere.
+
+An antenna diode is a load too. After the ECO's antenna repair, a net that
+the diodes took over its fanout limit has the real loads with the most setup
+slack moved to an ``sg13g2_buf_8`` beside them, as many as bring it back to
+the limit, and is routed again (run top-route-21 left one net at nine loads).
 
 RTL freeze
 ----------

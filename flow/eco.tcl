@@ -133,8 +133,12 @@ proc net_span {net} {
   ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# The paths are taken to 0.2 ns above zero: in run top-route-21, with paths to zero, three driver buffers
+# went in, and the routed level's worst path (-0.409 ns) still began at a set-word register that drove its
+# field wire in 0.82 ns. With 0.2 ns, twelve went in, and that register was still not among them (run
+# top-route-22), since only the worst path of each endpoint is searched.
 set candidates {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.2] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [catch { get_nets -of_objects $pin } nets] || ![llength $nets]} continue
@@ -204,14 +208,80 @@ filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-for {set round 0} {$round < 2 && [check_antennas -report_file $build/reports/5_eco_antenna.rpt]} {incr round} {
+# ANTENNAS AND FANOUT
+# A diode is a load too: in run top-route-21 a diode of this loop took the net of fanout22103 to nine loads,
+# over the limit of eight. Where a net is over its fanout limit after the diodes, the real loads with the
+# most setup slack move to a buffer beside them, as many as bring the net back to its limit.
+proc fanout_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report "\n"] {
+    if {[llength $line] < 4 || ![string match *VIOLATED* $line]} continue
+    set pins [get_pins -quiet [lindex $line 0]]
+    if {![llength $pins]} continue
+    lappend found [list $pins [lindex $line 1] [lindex $line 2]]
+  }
+  return $found
+}
+
+proc split_fanout {violators} {
+  global split_buffers
+  foreach violator $violators {
+    lassign $violator driver limit fanout
+    # Clock nets are the tree's own (split_clock_buffers)
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $driver]]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clk* [get_full_name $driver]]} continue
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} { set slack 1e9 }
+      lappend loads [list $slack $pin]
+    }
+    set count [expr {int($fanout - $limit) + 1}]
+    set moved [lmap entry [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$count - 1}]] { lindex $entry 1 }]
+    set xs [lmap pin $moved { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1 }]
+    set ys [lmap pin $moved { lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $moved \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_split_$split_buffers -net_name eco_split_${split_buffers}_out
+    puts "eco_split_$split_buffers takes [llength $moved] of the loads of [get_full_name $driver] ($fanout over $limit)"
+    incr split_buffers
+  }
+}
+
+set split_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set antennas [check_antennas -report_file $build/reports/5_eco_antenna.rpt]
+  if {!$antennas && ![llength [fanout_violators]]} break
   remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  check_placement -verbose
+  if {$antennas} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    check_placement -verbose
+  }
+  set violators [fanout_violators]
+  if {[llength $violators]} {
+    set before [net_pins]
+    set placed [cell_places]
+    global_route -start_incremental
+    split_fanout $violators
+    legalize_changed $placed
+    dict for {name pins} [net_pins] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
+  }
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+puts "Fanout: $split_buffers buffers split nets that the diodes took over their limit"
 global_connect
 
 save_stage 5_2_eco

@@ -2,7 +2,7 @@
 top-route-21: ECO sizing without pin swaps, load-pin hold cells, chained balance
 ==========================================================================
 
-Commit 8f0c0de (the commit after top-route-20's; see below), ``make
+Commit b9e3c75, ``make
 top-eco_final THREADS=8`` on the routed top of release-1: the tree and route
 stages are release-1's again (the route-clock stage reran and wrote a
 5_0_clock.odb equal to release-1's, so the route stage did not rerun), and
