@@ -311,3 +311,43 @@ A record of each run is beside this file.
      - 0
      - 0
      - 847,078 (top), 520,101 (tile)
+   * - `top-route-19 <top-route-19.rst>`_
+     - 6bba4f2
+     - top
+     - route stage, stopped in its antenna repair (one hold cell per endpoint at the tree and route stages)
+     - -0.084 (4_cts), -2.744 (global route, before repair)
+     - -0.198 (4_cts)
+     - -0.168 (4_cts)
+     - congested after the route stage's repair (3,340 gcells)
+     - not routed
+     - not recorded
+   * - `top-route-20 <top-route-20.rst>`_
+     - ae86010
+     - top
+     - route stage, stopped in its antenna repair (hold cells at load pins at the tree and route stages)
+     - -0.084 (4_cts), -2.687 (global route, before repair)
+     - -0.198 (4_cts)
+     - -0.050 (4_cts)
+     - congested after the route stage's repair (4,734 gcells)
+     - not routed
+     - not recorded
+   * - `top-route-21 <top-route-21.rst>`_
+     - b9e3c75
+     - top
+     - ECO on the 6_final of release-1 (sizing only, load-pin hold cells, chained balance)
+     - -0.409
+     - -1.421
+     - +0.119, +0.047 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-22 <top-route-22.rst>`_
+     - 0ef1d26
+     - top
+     - ECO on the 6_final of release-1 (fanout split after the diodes), figures recorded
+     - -0.514
+     - -1.590
+     - +0.111, +0.050 (fast)
+     - 0
+     - not run
+     - 848,911

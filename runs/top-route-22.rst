@@ -2,7 +2,7 @@
 top-route-22: driver buffers to 0.2 ns, fanout split after the ECO's diodes
 ==========================================================================
 
-Commit 0000000, ``make top-eco_final THREADS=8`` on the same routed top as
+Commit 0ef1d26, ``make top-eco_final THREADS=8`` on the same routed top as
 top-route-21 (release-1's 6_final), 46 minutes for the ECO. Two changes to
 the ECO after top-route-21:
 
