@@ -155,10 +155,19 @@ foreach line [split $report "\n"] {
   if {![llength $pins]} continue
   dict set candidates [get_full_name [get_nets -of_objects $pins]] electrical
 }
+# The timer names a bus bit set_word[43], the database set_word\[43\]. Looked up by the timer's name, every
+# bus-bit net came back NULL and was passed over without a word, so no set-word register ever got its
+# driver buffer (runs top-route-21 to -23).
+proc db_net {name} {
+  set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} { error "no net $name in the database" }
+  return $net
+}
+
 set driver_buffers 0
 dict for {name reason} $candidates {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set net [db_net $name]
+  if {[$net getSigType] ne "SIGNAL"} continue
   if {$reason eq "setup" && [net_span $net] < 150.0} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
@@ -231,8 +240,8 @@ proc split_fanout {violators} {
   foreach violator $violators {
     lassign $violator driver limit fanout
     # Clock nets are the tree's own (split_clock_buffers)
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $driver]]]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clk* [get_full_name $driver]]} continue
+    set net [db_net [get_full_name [get_nets -of_objects $driver]]]
+    if {[$net getSigType] eq "CLOCK" || [string match clk* [get_full_name $driver]]} continue
     set loads {}
     foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
       if {[string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} continue

@@ -24,5 +24,7 @@ name, ``set_word[43]``, while the database calls it ``set_word\[43\]``;
 bus-bit net was skipped this way in runs top-route-21 to -23, and by the
 driver buffers of the ECO since they were written.
 
-Fix (run top-route-24): the name is mapped to the database's, and a net that
-still is not found stops the stage with an error.
+Fix: the name is mapped to the database's, and a net that still is not found
+stops the stage with an error (run top-route-24). With one path per endpoint,
+the register's net is still not searched: the two changes are tried together
+in run top-route-25.
