@@ -351,3 +351,33 @@ A record of each run is beside this file.
      - 0
      - not run
      - 848,911
+   * - `release-2 <release-2.rst>`_
+     - 0ef1d26
+     - both
+     - make signoff from one commit: GDS, views, sign-off with the release bars (tile PASS, top FAIL on setup)
+     - -0.514 (top), +0.107 (tile)
+     - -1.590 (top)
+     - +0.050 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 848,911 (top), 520,101 (tile)
+   * - `top-route-23 <top-route-23.rst>`_
+     - 0ef1d26 with the driver-buffer search at ten paths per endpoint, not committed
+     - top
+     - ECO on the 6_final of release-1, THREADS=4
+     - -0.510
+     - -1.657
+     - +0.104, +0.046 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-24 <top-route-24.rst>`_
+     - 4b1b84f
+     - top
+     - ECO on the 6_final of release-1 (bus-bit net names)
+     - -0.517
+     - -1.496
+     - +0.110, +0.044 (fast)
+     - 0
+     - not run
+     - not recorded
