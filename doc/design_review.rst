@@ -47,8 +47,11 @@ constraints.
        meets hold at both corners (+0.022 ns at fast) with the SRAM clock pins
        at 4.387 to 4.721 ns and a flat skew of 0.660 ns. Release 1.0 (run
        release-1) meets hold at both corners (+0.057 ns at fast) with the SRAM
-       clock pins at 4.267 to 4.702 ns, but its flat skew is 0.754 ns, so R2
-       stays open.
+       clock pins at 4.267 to 4.702 ns, but its flat skew is 0.754 ns. With the
+       ECO's balance chaining stages in front of an early SRAM pin, run
+       top-route-22 meets hold at both corners (+0.050 ns at fast) with the
+       SRAM clock pins at 4.392 to 4.698 ns and a flat skew of 0.682 ns, and
+       so does run release-2, which repeats its database: it passes.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -172,7 +175,9 @@ constraints.
        port registers at 4.556 to 5.047 ns inside the window: it passes. In
        release 1.0 (run release-1) the insertion is 4.267 to 5.022 ns and the
        port registers are at 4.553 to 4.797 ns, inside the window, but the skew
-       is 0.754 ns, over its limit.
+       is 0.754 ns, over its limit. Run top-route-22 measures 4.392 to 5.073 ns,
+       a skew of 0.682 ns, with the port registers at 4.643 to 4.924 ns, and so
+       does run release-2, which repeats its database: it passes.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.

@@ -8,61 +8,69 @@ place, and forms four beams and the full correlation matrix of every channel.
 The top `bfc_top` holds the 13 SRAMs, ingest, flagger, corner turn and output
 logic; the partition `bfc_tile` is hardened once and placed four times.
 
-![Routed top](runs/release-1.png)
+![Routed top](runs/release-2.png)
 
-*Routed top of release 1.0, run release-1: the SRAM column on the west with the
-vertical band along its edge (Metal4) and the gap beside the tiles, the four
-tiles and the spine between the tile rows (Metal5). Drawn by `flow/image.py`
-with `-rd kind=routed` from 7_final.def.*
+*Routed top of run release-2: the SRAM column on the west with the vertical
+band along its edge (Metal4) and the gap beside the tiles, the four tiles and
+the spine between the tile rows (Metal5). Drawn by `flow/image.py` with
+`-rd kind=routed` from 7_final.def.*
 
-Release 1.0 is made from run release-1, and it is **not signed off**. The run is
-one `make signoff` from a clean checkout of commit 7b93add with an empty build.
-Before its ECO stage began, the checkout was moved to commit c8a4416, which
-changes only the ECO's script and run records, so that the ECO ran with the
-fixes of top-route-16 to -18. No earlier stage reads a file that changed, as
-make's content stamps confirm, and the figures below are those of commit
-c8a4416. A run of one commit from start to end is still to be made.
+Run release-2 is one `make signoff` from a clean checkout of commit 0ef1d26
+with an empty build, from start to end with no change to the checkout, and
+the block is **not signed off**. The tile passes its sign-off with the release
+bars (SIGNOFF PASS, 29 checks), rebuilt bit for bit. The top passes 30 checks:
+DRC, LVS, antenna, gate simulation, equivalence, crossings, grid, IR drop,
+power, the electrical limits and hold at both corners; it misses setup by
+0.514 ns on the corner turn's set word into the ingest's squared-power
+registers. Of the project's own checks, the flat clock skew now passes (0.682
+ns), and the spine net length (153 misses) and the flat timing (the same setup
+paths) fail. The record check compares its figures with those recorded from
+run top-route-22, whose database the release run repeats bit for bit. The
+outline is 2,764.80 x 2,126.88 um (1.300:1), and the RTL is the frozen RTL of
+commit d45628a.
 
-The tile passes its sign-off with the release bars (SIGNOFF PASS, 29 checks),
-and the flow still rebuilds it bit for bit. The top passes DRC, LVS, antenna,
-gate simulation, equivalence, crossings, grid, IR drop, power and the
-electrical limits, and holds at both corners, but misses setup by 0.658 ns on
-the corner turn's set word into the ingest's squared-power registers. Of the
-project's own checks, the flat clock skew (0.754 ns) and the spine net length
-(138 misses) fail. Its figures are recorded in `runs/signoff.csv`. The best
-setup of any routed top is still -0.367 ns (run top-route-8, commit ff17362),
-which misses the skew and electrical limits instead. The outline is
-2,764.80 x 2,126.88 um (1.300:1), and the RTL is the frozen RTL of commit
-d45628a.
+Release 1.0 (run release-1) is the hand-off that `doc/integration.rst`
+describes; release-2's views are built by the same `make views` and differ in
+the figures of `runs/release-2.rst`. The integration notes have not yet been
+brought to release-2's figures.
+
+The cause of the remaining setup miss was found after release-2 had started
+(run top-route-23): the ECO's driver buffers looked each net up by the timer's
+name, so every bus-bit net such as `set_word[43]` was passed over without a
+word, and the set-word registers never got the buffer that takes their field
+wire. The lookup is fixed in `flow/eco.tcl` from commit 4b1b84f, after
+release-2; alone it did not buffer that register (run top-route-24), since the
+search takes one path per endpoint, and the two are tried together in run
+top-route-25. Neither is in release-2.
 
 ## Targets and results
 
-Figures are from run release-1 unless another run is named.
+Figures are from run release-2 (commit 0ef1d26) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample-set interval | 4 cycles | 4 | release-1 bench |
-| beam latency, read to second beat | 12 cycles max | 12 | release-1 bench |
-| tile cells (synthesis, no buffers or ties) | 16,500 estimated | 22,891 | release-1 (as tile-route-5) |
-| top cells of its own | 15,000 estimated | 27,423 | release-1 |
-| tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | release-1 |
-| tile hold WNS, fast corner | 0 | +0.088 ns | release-1 |
-| top setup WNS, slow corner, OCV, extracted | 0 | -0.658 ns (TNS -1.648 ns); best -0.367 ns | release-1; top-route-8 |
-| top hold WNS, both corners | 0 | +0.057 ns (fast), +0.104 ns (slow) | release-1 |
-| flat timing, both levels' netlists and parasitics | 0 | func slow -0.658 ns (the top paths above); func fast, shift slow and shift fast pass, hold +0.057 ns at fast | release-1 |
-| outline | 1.3:1 | 2,764.80 x 2,126.88 um | release-1 |
-| tile utilization at floorplan | 58% | 58.0% | release-1 |
-| plain channel between tiles | 40 um max | 39.84 um | release-1 |
-| field channels, vertical tracks used | 60% max (review R3) | 61% (gap beside the weight SRAM, 126 of 206 tracks) | release-1 |
-| compute-clock insertion | 5.1 ns max | 4.267 to 5.022 ns; port registers 4.553 to 4.797 ns, inside the 4.4 to 5.1 ns window | flat script, release-1 |
-| compute-clock skew | 0.7 ns max | 0.754 ns (top flops 0.580 ns, SRAMs 0.434 ns, each tile 0.246 ns); 0.660 ns in top-route-13 | flat script, release-1 |
-| static IR drop, tile | 1.5% | 0.261% | release-1 |
-| static IR drop, top | 1.5% | 0.30% (VSS 3.61 mV, VDD 2.08 mV) | release-1 |
-| tile DRC, LVS | clean | clean, LVS passes | release-1 |
-| top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-1 |
-| spine net length | 1.3 x Manhattan | 138 of 1,328 connections over (worst 7.46, 106.9 um for 14.3 um); best 52 | release-1; top-route-8 |
-| one tile abstract for four instances | yes | passes | release-1 |
-| power, workload | | tile 16.5 mW; top 133.4 mW with its four tiles | release-1 |
+| sample-set interval | 4 cycles | 4 | release-2 bench |
+| beam latency, read to second beat | 12 cycles max | 12 | release-2 bench |
+| tile cells (synthesis, no buffers or ties) | 16,500 estimated | 22,891 | release-2 (as tile-route-5) |
+| top cells of its own | 15,000 estimated | 27,423 | release-2 |
+| tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | release-2 |
+| tile hold WNS, fast corner | 0 | +0.088 ns | release-2 |
+| top setup WNS, slow corner, OCV, extracted | 0 | -0.514 ns (TNS -1.590 ns); best -0.367 ns | release-2; top-route-8 |
+| top hold WNS, both corners | 0 | +0.050 ns (fast), +0.111 ns (slow) | release-2 |
+| flat timing, both levels' netlists and parasitics | 0 | func slow -0.514 ns (the top paths above); func fast, shift slow and shift fast pass | release-2 |
+| outline | 1.3:1 | 2,764.80 x 2,126.88 um | release-2 |
+| tile utilization at floorplan | 58% | 58.0% | release-2 |
+| plain channel between tiles | 40 um max | 39.84 um | release-2 |
+| field channels, vertical tracks used | 60% max (review R3) | 61% (gap beside the weight SRAM, 126 of 206 tracks) | release-2 |
+| compute-clock insertion | 5.1 ns max | 4.392 to 5.073 ns; port registers 4.643 to 4.924 ns, inside the 4.4 to 5.1 ns window | flat script, release-2 |
+| compute-clock skew | 0.7 ns max | 0.682 ns (top flops 0.631 ns, SRAMs 0.307 ns, each tile 0.246 ns) | flat script, release-2 |
+| static IR drop, tile | 1.5% | 0.261% | release-2 |
+| static IR drop, top | 1.5% | 0.30% (VSS 3.62 mV, VDD 2.08 mV) | release-2 |
+| tile DRC, LVS | clean | clean, LVS passes | release-2 |
+| top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-2 |
+| spine net length | 1.3 x Manhattan | 153 of 1,328 connections over (worst 7.45, 106.8 um for 14.3 um); best 52 | release-2; top-route-8 |
+| one tile abstract for four instances | yes | passes | release-2 |
+| power, workload | | tile 16.5 mW; top 133.9 mW with its four tiles | release-2 |
 
 ## What is closed and what is open
 
@@ -75,36 +83,37 @@ bars; the flow from synthesis to GDS at both levels with scan, the tile's tree,
 the top's designed tree with its balance on the global routes and in the ECO,
 antenna repair, fill and the ECO stage; at the top, DRC, LVS, antenna, gate
 simulation, equivalence, crossings, grid, IR drop, power, electrical limits and
-hold; the flat insertion cap and port-register window; the hand-off views
+hold; the flat insertion cap, port-register window and skew; one `make
+signoff` from a clean checkout of one commit (release-2); the hand-off views
 (`make views`) and integration notes of release 1.0; the project's floorplan
 check, SRAM-pin reset query, four-state reset simulation, scan flush of every
 chain and tile-abstract check.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup: -0.658 ns on the corner turn's set word into the ingest's
-  squared-power registers (release-1); the best is -0.367 ns (top-route-8).
-  Four attempts have not closed it: the ECO's sizing (top-route-7 and -8), the
+- Top setup: -0.514 ns on the corner turn's set word into the ingest's
+  squared-power registers (release-2); the best is -0.367 ns (top-route-8).
+  Five attempts have not closed it: the ECO's sizing (top-route-7 and -8), the
   ingest's own sample-word copies (withdrawn, top-route-10 to -12), the clock
-  balance with the ECO's driver buffers (top-route-13), and the early return
-  branch without the spine alignment, with the ECO's hold and design repair
-  kept off the field wires (top-route-14 to -18). What limits it now is a hold
-  delay cell that the tree or route stage's `repair_timing -hold` put in front
-  of a field wire (1.49 ns on the worst path); the ECO already places its hold
-  cells at the endpoints, and the earlier stages should do the same.
-- Compute-clock skew: 0.754 ns flat against 0.7 ns (release-1), from the SRAM
-  clock pins at 4.267 ns to the latest top flops at 5.022 ns. It passed at
-  0.660 ns in top-route-13; the ECO's balance stages still move up to 98 um
-  in legalization.
-- Spine net length: 138 of 1,328 connections over 1.3 times their Manhattan
-  length (release-1), feed connections through one hold cell of the ECO that
-  legalization placed off the line; top-route-8 had 52.
+  balance with the ECO's driver buffers (top-route-13), the early return
+  branch with the ECO's hold and design repair kept off the field wires
+  (top-route-14 to -18), and hold cells that no longer drive field wires with
+  an ECO that sizes without losing parasitics (top-route-19 to -22). What
+  limits it is a set-word register that drives its 330 um field wire in
+  0.823 ns: the ECO's driver buffers passed over every bus-bit net because of
+  a name lookup (top-route-23), fixed after release-2; with the fix alone
+  (top-route-24) its search, one path per endpoint, still missed the register.
+- Spine net length: 153 of 1,328 connections over 1.3 times their Manhattan
+  length (release-2), feed connections through one hold cell of the ECO that
+  legalization placed off the line; top-route-8 had 52. The ECO's wider hold
+  margin is meant only for sinks whose clock its balance moved, but the
+  balance moves almost every clock (5,113 of 5,680 sinks), so the feed
+  connections keep their cells.
 - Field channels: the gap beside the weight SRAM at 61% (126 of 206 tracks),
   over the 60% of review R3.
-- Flat timing: func at slow misses setup by 0.658 ns on the top's own paths
-  above (release-1); func at fast and shift at both corners pass.
-- `make signoff` ran end to end once (release-1), but its checkout moved
-  between two commits before the ECO stage, as said above.
+- Flat timing: func at slow misses setup by 0.514 ns on the top's own paths
+  above (release-2); func at fast and shift at both corners pass.
+- The integration notes describe release 1.0's views, not release-2's.
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
   reset) and three top mutants (14, 15, 104). The bench asserts each reset
   between clock edges in mid-traffic and checks every output's reset value at
