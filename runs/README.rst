@@ -381,3 +381,13 @@ A record of each run is beside this file.
      - 0
      - not run
      - not recorded
+   * - `top-route-25 <top-route-25.rst>`_
+     - 4b1b84f with the driver-buffer search at ten paths per endpoint, not committed
+     - top
+     - ECO on the 6_final of release-1
+     - -0.492
+     - -1.659
+     - +0.111, +0.048 (fast)
+     - 0
+     - not run
+     - not recorded
