@@ -133,17 +133,22 @@ proc net_span {net} {
   ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# The paths are taken to 0.2 ns above zero: in run top-route-21, with paths to zero, three driver buffers
-# went in, and the routed level's worst path (-0.409 ns) still began at a set-word register that drove its
-# field wire in 0.82 ns. With 0.2 ns, twelve went in, and that register was still not among them (run
-# top-route-22), since only the worst path of each endpoint is searched.
+# A long net is a candidate when its driver's worst slack is under 0.2 ns. The rule first took the nets
+# on the worst path of each endpoint: with paths to zero three driver buffers went in and the routed
+# level's worst path (-0.409 ns) still began at a set-word register that drove its field wire in 0.82 ns
+# (run top-route-21); with 0.2 ns twelve went in and that register was still not among them (run
+# top-route-22), nor with ten paths per endpoint (run top-route-25), since its paths are not the worst into
+# any endpoint. The driver pin's own slack sees every path through it, so every SIGNAL net of 150 um or
+# more is read here instead.
 set candidates {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.2] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [catch { get_nets -of_objects $pin } nets] || ![llength $nets]} continue
-    dict set candidates [get_full_name $nets] setup
-  }
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [net_span $net] < 150.0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {![llength $pin]} { error "no timing pin for the driver of [$net getName]" }
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < 0.2} { dict set candidates [get_full_name [get_nets -of_objects $pin]] setup }
 }
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
