@@ -24,8 +24,11 @@ set branch_follow 0.15               ;# how far above the target the balance may
 set sram_clock_lead 0.30
 # The beam sum's return registers take the tile outputs, with over 4 ns of setup slack and 0.2 ns of hold
 # slack at the fast corner, and feed the four-input sum, the top's longest logic. Their branch runs early
-# by this much (slow corner).
-set branch_leads {u_beam_sum.u_return_gate.* 0.15}
+# by this much (slow corner). The corner turn's set word takes the sample set with over 5 ns of setup slack
+# and feeds the ingest's squared-power registers over the field, the top's worst paths; its hold-critical
+# loads, the SRAM data pins, have delay cells of their own. Its gate runs early by as much, where the ECO's
+# balance had delayed it (release-2).
+set branch_leads {u_beam_sum.u_return_gate.* 0.15 u_corner_turn.u_word_gate.* 0.15}
 set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
 set clock_trunk_spacing 250.0
 
