@@ -753,7 +753,11 @@ tiles, which are taken off the clock first:
   registers take the tile outputs, which have over 4 ns of setup slack and
   0.2 ns of hold slack at the fast corner, and feed the four-input sum, the
   top's longest logic, which missed by 0.88 ns with the branches level (run
-  top-route-13).
+  top-route-13). The corner turn's word gate is brought as far ahead, for
+  the same reason: its set-word registers take the sample set with over 5 ns
+  of setup slack and launch the top's worst paths, over the field to the
+  ingest's squared-power registers (release-2), and their hold-critical
+  loads, the SRAM data pins, have hold delay cells of their own.
 - Each SRAM clock pin hangs on a buffer of the register tree whose output comes
   about 0.3 ns ahead of the flops around the macro.
 - A trunk of ``sg13g2_buf_16`` stages along the middle of the spine, tapped from
@@ -764,7 +768,7 @@ tiles, which are taken off the clock first:
   the repair there, and on the extracted parasitics in the ECO. Each branch,
   SRAM and tile clock pin is measured and moved towards its target by removing
   a delay stage in front of its buffer, swapping one for a faster cell, or adding
-  one. The target is 4.65 ns (less 0.15 ns for the return branch), or up to
+  one. The target is 4.65 ns (less 0.15 ns for the return and word gates), or up to
   0.15 ns more where a branch that has no stage left to remove is later.
   Branches balanced on the estimate came out up to 0.8 ns apart on the global
   routes (run top-route-10). The ECO's balance, the last, adds up to three
@@ -786,8 +790,8 @@ compute-clock sinks:
 ==============================================  ====================================
 part                                            allowance
 ==============================================  ====================================
-top flops around the 4.65 ns target             4.50 to 4.80 ns (the return registers
-                                                4.35 to 4.65 ns)
+top flops around the 4.65 ns target             4.50 to 4.80 ns (the return and set-word
+                                                registers 4.35 to 4.65 ns)
 SRAM clock pins, 0.3 ns ahead of their flops    4.30 to 4.45 ns
 tile flops (the tile's own tree spreads 0.25    4.45 to 4.80 ns, from their pins at
 ns, 1.19 to 1.44 ns after its pin)              the top's mean less 1.33 ns
@@ -822,8 +826,11 @@ pin swaps, clones, new or removed buffers). The resizer cannot insert
 buffers there anyway: a net that it would buffer has no estimated route to
 rebuild, and it stops with ``RSZ-0075`` (``makeBufferedNet failed``). The ECO
 puts an ``sg13g2_buf_8`` by script beside the driver of every net over 150 um
-on a path within 0.2 ns of failing setup, and of every net that misses slew
-or capacitance, so that the buffer drives the wire. For the same reason the
+whose driver pin has less than 0.2 ns of setup slack, and of every net that
+misses slew or capacitance, so that the buffer drives the wire. The driver's
+own slack sees every path through it: a search of the worst path, or the ten
+worst, into each endpoint never reached the set-word register that drives
+its 330 um field wire in 0.82 ns (runs top-route-22 and -25). For the same reason the
 ECO's design repair may use only ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and
 the clock balance's new stages are legalized before the repairs add their
 cells (runs top-route-15 to -18).
