@@ -758,6 +758,14 @@ tiles, which are taken off the clock first:
   of setup slack and launch the top's worst paths, over the field to the
   ingest's squared-power registers (release-2), and their hold-critical
   loads, the SRAM data pins, have hold delay cells of their own.
+- The spine's feed branch is brought 0.1 ns past the others. Its registers
+  launch into the tile pins over short wires while the tiles' pin registers
+  capture at the same time, so their hold rested on the clock estimate alone,
+  and the ECO's wider hold margin put a delay cell on nearly every feed
+  connection, off the line between register and pin (release-3: 214 spine
+  connections over 1.3 times their length; run top-route-26 with the lag:
+  46, none of them a feed-data connection through a hold cell). The lag
+  comes out of the top's margin in the feed pins' 5.55 ns setup budget.
 - Each SRAM clock pin hangs on a buffer of the register tree whose output comes
   about 0.3 ns ahead of the flops around the macro.
 - A trunk of ``sg13g2_buf_16`` stages along the middle of the spine, tapped from
@@ -768,7 +776,8 @@ tiles, which are taken off the clock first:
   the repair there, and on the extracted parasitics in the ECO. Each branch,
   SRAM and tile clock pin is measured and moved towards its target by removing
   a delay stage in front of its buffer, swapping one for a faster cell, or adding
-  one. The target is 4.65 ns (less 0.15 ns for the return and word gates), or up to
+  one. The target is 4.65 ns (less 0.15 ns for the return and word gates, plus
+  0.1 ns for the feed gate), or up to
   0.15 ns more where a branch that has no stage left to remove is later.
   Branches balanced on the estimate came out up to 0.8 ns apart on the global
   routes (run top-route-10). The ECO's balance, the last, adds up to three
@@ -791,17 +800,20 @@ compute-clock sinks:
 part                                            allowance
 ==============================================  ====================================
 top flops around the 4.65 ns target             4.50 to 4.80 ns (the return and set-word
-                                                registers 4.35 to 4.65 ns)
+                                                registers 4.35 to 4.65 ns, the feed
+                                                registers 4.60 to 4.90 ns)
 SRAM clock pins, 0.3 ns ahead of their flops    4.30 to 4.45 ns
 tile flops (the tile's own tree spreads 0.25    4.45 to 4.80 ns, from their pins at
 ns, 1.19 to 1.44 ns after its pin)              the top's mean less 1.33 ns
-kept for extraction after the last balance      0.2 ns
+kept for extraction after the last balance      0.1 ns (0.2 ns before the feed lag)
 ==============================================  ====================================
 
-The sinks then span 4.30 to 4.80 ns, 0.5 ns, and the rest of the 0.7 ns is
+The sinks then span 4.30 to 4.90 ns, 0.6 ns, and the rest of the 0.7 ns is
 kept for what the routed tree moves after the ECO's balance. The insertion cap
-of 5.1 ns keeps 0.3 ns above the latest top flop, and the port registers stay
-inside their window of 4.4 to 5.1 ns.
+of 5.1 ns keeps 0.2 ns above the latest top flop, and the port registers stay
+inside their window of 4.4 to 5.1 ns. The routed trees spread wider than this
+plan: in release-3 the latest sink, a flagger group gate's flop, came out at
+5.075 ns, and in run top-route-26 another at 5.238 ns, over the cap.
 
 Repair
 ------

@@ -28,7 +28,13 @@ set sram_clock_lead 0.30
 # and feeds the ingest's squared-power registers over the field, the top's worst paths; its hold-critical
 # loads, the SRAM data pins, have delay cells of their own. Its gate runs early by as much, where the ECO's
 # balance had delayed it (release-2).
-set branch_leads {u_beam_sum.u_return_gate.* 0.15 u_corner_turn.u_word_gate.* 0.15}
+# The spine's feed registers launch into the tile pins over short wires, and the tiles' pin registers
+# capture at the same time, so their hold rests on the clock estimate alone. Where the ECO's balance had
+# edited their clock, its wider hold margin put a delay cell on nearly every feed connection, off the line
+# between register and pin (release-3: 214 spine connections over 1.3 times their length). Their gate runs
+# 0.1 ns late, so that their hold needs no cell (run top-route-26: 46, no feed-data connection among them
+# through a hold cell).
+set branch_leads {u_beam_sum.u_return_gate.* 0.15 u_corner_turn.u_word_gate.* 0.15 u_feed.u_feed_gate.* -0.1}
 set sram_clock_reach 500.0           ;# farthest tree buffer that may feed an SRAM or gate clock pin
 set clock_trunk_spacing 250.0
 
