@@ -391,3 +391,33 @@ A record of each run is beside this file.
      - 0
      - not run
      - not recorded
+   * - `release-3 <release-3.rst>`_
+     - 8330dd6
+     - both
+     - make signoff from one commit on a new machine: GDS, views, sign-off with the release bars (tile PASS, top FAIL on setup)
+     - -0.499 (top), +0.107 (tile)
+     - -2.403 (top)
+     - +0.055 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 850,720 (top), 520,101 (tile)
+   * - `top-route-26 <top-route-26.rst>`_
+     - 8330dd6 and the feed lag of 0860f6b
+     - top
+     - 7_final and views, from synthesis on release-3's tile; net length 46
+     - -0.673
+     - -2.056
+     - +0.029, -0.052 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-27 <top-route-27.rst>`_
+     - 8330dd6 and a change to the ECO, not kept
+     - top
+     - ECO on the 6_final of release-3
+     - -0.514
+     - -2.318
+     - +0.124, +0.021 (fast)
+     - 0
+     - not run
+     - not recorded
