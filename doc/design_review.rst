@@ -51,7 +51,9 @@ constraints.
        ECO's balance chaining stages in front of an early SRAM pin, run
        top-route-22 meets hold at both corners (+0.050 ns at fast) with the
        SRAM clock pins at 4.392 to 4.698 ns and a flat skew of 0.682 ns, and
-       so does run release-2, which repeats its database: it passes.
+       so does run release-2, which repeats its database. Run release-3 meets
+       hold at both corners (+0.055 ns at fast) with the SRAM clock pins at
+       4.414 to 4.679 ns and a flat skew of 0.661 ns: it passes.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -75,8 +77,8 @@ constraints.
        ``u_ingest.u_sram3`` to 62% and the gap beside the weight SRAM to 67% (run
        top-route-10), and was withdrawn. With the frozen RTL and the current
        tree stage the worst is the gap beside the weight SRAM at 61% (125 of
-       206, run top-route-13; 126 of 206 in release 1.0, run release-1), so R3
-       is open again by one point.
+       206, run top-route-13; 126 of 206 in release 1.0, run release-1; 127 of
+       206, 62%, in run release-3), so R3 is open again by one to two points.
    * - R4
      - A 17-bit reciprocal can't divide exactly: an auto of 7+7j on 53 samples
        (V = 5194) must give 98.0, and a plain 1.16 table gives 25098.
@@ -177,7 +179,12 @@ constraints.
        port registers are at 4.553 to 4.797 ns, inside the window, but the skew
        is 0.754 ns, over its limit. Run top-route-22 measures 4.392 to 5.073 ns,
        a skew of 0.682 ns, with the port registers at 4.643 to 4.924 ns, and so
-       does run release-2, which repeats its database: it passes.
+       does run release-2, which repeats its database. Run release-3 measures
+       4.414 to 5.075 ns, a skew of 0.661 ns, with the port registers at 4.704
+       to 4.895 ns: it passes. Run top-route-26 (the feed gate 0.1 ns late, not
+       a release run) measures 4.347 to 5.238 ns, a skew of 0.891 ns, with a
+       flagger group gate's flops over the cap: the ECO's balance leaves single
+       branches late, and the margin under the cap is 0.025 ns in release-3.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.
