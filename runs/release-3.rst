@@ -57,7 +57,10 @@ drop (0.27%, 3.26 mV), power (134.2 mW with the four tiles at 16.47 mW),
 the electrical limits, hold at both corners (+0.055 ns at fast), clocks,
 crossings, equivalence, RTL comparison, gate simulation, bench, coverage and
 mutants. The record check compares with the figures of run top-route-22 and
-passes within its bounds.
+passes within its bounds. After the run, ``runs/signoff.csv`` was recorded
+from this build (``signoff run signoff/bfc_top.toml --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,sdc``, in a
+checkout of 8330dd6, commit c9da6de).
 
 The set word is closed. ``set_word[43]`` now drives its field wire through
 ``eco_drive_24`` (55 driver buffers in all), and no set-word path is among
