@@ -11,6 +11,17 @@ if {![info exists balance_name]} { set balance_name clk_balance_delay }
 # SRAM clock pin from 0.07 ns early: with one stage sized to the gap, an SRAM pin that lacked 0.42 ns got
 # 0.28 ns and set the flat skew at 0.754 ns (run release-1). The balance on the global routes keeps one stage.
 if {![info exists balance_chain]} { set balance_chain 0 }
+# SETUP LIMITS
+# With $balance_limits set, as in the ECO, a branch moves no further than its paths allow: later by no
+# more than the setup slack of the paths that its sinks launch, earlier by no more than that of the paths
+# that they take, each less $balance_reserve. Unlimited, the ECO's balance delayed an ingest read gate by
+# 0.38 ns (release-3) and 0.42 ns (run top-route-26) where the read register's paths into its SRAM's data
+# pins had 0.04 and 0.06 ns of setup slack, and they came out at -0.499 and -0.673 ns, which the ECO's
+# sizing cannot recover. The reserve covers the balance's error on its own stages, which it measures before
+# their nets have parasitics: a branch that it delayed came out up to 0.2 ns later than it had measured
+# (run top-route-26, a flagger divisor gate, found by its hold miss at the fast corner).
+if {![info exists balance_limits]} { set balance_limits 0 }
+if {![info exists balance_reserve]} { set balance_reserve 0.2 }
 
 # The buffer that a branch's delay goes in front of: the tap beside a gate, the free flops' own buffer or
 # an SRAM's clock buffer. "" where the tree stage gave the branch none.
@@ -33,28 +44,73 @@ proc remove_stage {inst} {
   odb::dbNet_destroy $output
 }
 
-# Moves a branch by offset (ns, late is positive) at the buffer in front of it. A late branch loses the
-# stages in front of its buffer, or has one swapped for a faster cell where taking it out would overshoot.
-proc move_branch {buffer offset name} {
+# Worst setup slack (ns) of the paths that a set of sinks launches and of those that it takes, as
+# {launch capture}: the slack at their output pins and at their input pins other than the clock's. A pin
+# that the timer does not know is counted and passed over.
+proc sink_slacks {insts} {
+  global unknown_pins
+  set launch 1e9
+  set capture 1e9
+  foreach inst $insts {
+    set clock [expr {[[$inst getMaster] isBlock] ? [[clock_pin $inst] getMTerm] : [[$inst findITerm CLK] getMTerm]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getMTerm] eq $clock || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ni {SIGNAL RESET SCAN TIEOFF}} continue
+      if {[$iterm isOutputSignal]} { set side launch } elseif {[$iterm isInputSignal]} { set side capture } else continue
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "" || $pin eq "NULL"} {
+        incr unknown_pins
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} continue
+      set $side [expr {min([set $side], $slack)}]
+    }
+  }
+  list $launch $capture
+}
+set unknown_pins 0
+
+# How far (ns) a branch of these sinks may move later and earlier: unlimited without $balance_limits
+proc branch_limits {insts} {
+  global balance_limits balance_reserve
+  if {!$balance_limits} { return {1e9 1e9} }
+  lassign [sink_slacks $insts] launch capture
+  list [expr {max(0.0, $launch - $balance_reserve)}] [expr {max(0.0, $capture - $balance_reserve)}]
+}
+
+# Moves a branch by offset (ns, late is positive) at the buffer in front of it, no more than $later later
+# and $earlier earlier. A late branch loses the stages in front of its buffer, or has one swapped for a
+# faster cell where taking it out would overshoot. A stage that overshoots a limit is put back.
+proc move_branch {buffer offset name {later 1e9} {earlier 1e9}} {
+  global balance_log
+  set start $offset
   set moved 0
-  while {$offset > 0.1} {
+  while {$offset > 0.1 && $earlier > 0.0} {
     set driver [[[$buffer findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} break
     set stage [$driver getInst]
     if {![regexp {^clk_(branch|gate|sram|tile|balance|route)_delay} [$stage getName]]} break
     set delay [expr {[arrival [$stage findITerm X]] - [arrival [$stage findITerm A]]}]
-    if {$delay > $offset + 0.05} {
+    if {$delay > $offset + 0.05 || $delay > $earlier} {
+      set slow_master [[$stage getMaster] getName]
       set faster [dict get {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_4 ""} \
-        [[$stage getMaster] getName]]
+        $slow_master]
       if {$faster eq ""} break
       set before [arrival [$buffer findITerm X]]
       $stage swapMaster [[ord::get_db] findMaster $faster]
-      set offset [expr {$offset - ($before - [arrival [$buffer findITerm X]])}]
+      set gained [expr {$before - [arrival [$buffer findITerm X]]}]
+      if {$gained > $earlier} {
+        $stage swapMaster [[ord::get_db] findMaster $slow_master]
+        break
+      }
+      set offset [expr {$offset - $gained}]
       incr moved
       break
     }
     remove_stage $stage
     set offset [expr {$offset - $delay}]
+    set earlier [expr {$earlier - $delay}]
     incr moved
   }
   global balance_chain
@@ -68,17 +124,25 @@ proc move_branch {buffer offset name} {
   }
   # Each stage is measured once it is in, and the next one sized to what is still missing.
   set chained 0
-  while {$offset < -0.07 && $chained < 3} {
+  while {$offset < -0.07 && $chained < 3 && $later > 0.07} {
     lassign [center_um $buffer] x y
     set before [arrival [$buffer findITerm X]]
-    delay_pin [$buffer findITerm A] [expr {-$offset}] [expr {$chained ? "${name}_$chained" : $name}] \
-      [expr {$x - 4 - 4 * $chained}] $y
-    set offset [expr {$offset + [arrival [$buffer findITerm X]] - $before}]
+    set stage_name [expr {$chained ? "${name}_$chained" : $name}]
+    delay_pin [$buffer findITerm A] [expr {min(-$offset, $later)}] $stage_name [expr {$x - 4 - 4 * $chained}] $y
+    set added [expr {[arrival [$buffer findITerm X]] - $before}]
+    if {$added > $later + 0.02} {
+      remove_stage [[ord::get_db_block] findInst $stage_name]
+      break
+    }
+    set offset [expr {$offset + $added}]
+    set later [expr {$later - $added}]
     incr chained
     incr moved
   }
+  if {$moved} { lappend balance_log [format "%-48s %7.3f ns off, %7.3f ns moved" [$buffer getName] $start [expr {$start - $offset}]] }
   return $moved
 }
+set balance_log {}
 
 set clock_net [[$block findBTerm clk] getNet]
 set compute_flops {}
@@ -133,7 +197,7 @@ dict for {branch flops} $groups {
     incr unmoved
     continue
   }
-  incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index] {*}[branch_limits [lmap iterm $flops { $iterm getInst }]]]
 }
 
 # SRAM CLOCK PINS
@@ -143,7 +207,7 @@ foreach sram [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13
   set buffer [branch_buffer $pin]
   set early [expr {$balance_chain ? -0.07 : -0.1}]
   if {($offset >= $early && $offset <= 0.1) || $buffer eq ""} continue
-  incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index] {*}[branch_limits [list $sram]]]
 }
 
 # TILE CLOCK PINS
@@ -160,9 +224,14 @@ foreach tile [macro_insts bfc_tile] {
   set offset [expr {[arrival $pin] - ($target - $tile_insertion)}]
   set buffer [[[$pin getNet] getFirstOutput] getInst]
   if {abs($offset) <= 0.1 || [$buffer getName] ne "clk_[$tile getName]"} continue
-  incr moved [move_branch $buffer $offset ${balance_name}_[incr index]]
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index] {*}[branch_limits [list $tile]]]
 }
 puts "Clock balance: $moved stages removed, swapped or added, $unmoved branches off target without a buffer of their own"
+if {$balance_limits} {
+  puts "Clock balance: branches moved, with the offset from their target and the move (slow corner, before extraction)"
+  foreach line $balance_log { puts "  $line" }
+  if {$unknown_pins} { puts "Clock balance: $unknown_pins sink pins unknown to the timer, passed over in the limits" }
+}
 
 # CLOCK FANOUT
 # The tree stage leaves no clock buffer over eight loads, and this repeats the split for any that the

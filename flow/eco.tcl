@@ -1,12 +1,16 @@
 source flow/common.tcl
 source flow/repair.tcl
 source flow/hold.tcl
+source flow/eco_procs.tcl
 
+# ECO, SECOND PART: REPAIRS ON THE EXTRACTED LEVEL
+# The first part (flow/eco_clock.tcl) balanced the tree, and its edits were routed and extracted, so every
+# clock net here has parasitics again.
 set ::clock_tree_built 1
-read_db $build/6_final.odb
+read_db $build/6_2_balance.odb
 read_timing {slow fast}
 read_constraints
-foreach corner {slow fast} { read_spef -corner $corner $build/6_final_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build/6_2_balance_$corner.spef }
 routing_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -19,85 +23,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# Each net's pins, with their places and cells, so that the nets whose wires no longer fit can be found
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terms [lmap iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-    }]
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
-# REPAIR
-# Each cell's place and master, and a legalization that moves only the cells that differ from them. Letting
-# the neighbours of 552 hold buffers move too sent 4,500 nets back to the router, and some came back with
-# detours several times their length.
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $places
-}
-
-proc legalize_changed {places} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
 set placed [cell_places]
-source flow/clock_procs.tcl
 
-# Clock arrival (slow) at each flop, SRAM and tile clock pin, by instance
-proc sink_arrivals {} {
-  set times {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set iterm [clock_pin $inst]
-    } elseif {[string match sg13g2_*df* [$master getName]]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      continue
-    }
-    if {$iterm eq "NULL" || [catch { arrival $iterm } time]} continue
-    dict set times [$inst getName] $time
-  }
-  return $times
-}
-set clock_before [sink_arrivals]
-set balance_chain 1
-source flow/clock_balance.tcl
-
-# The balance's stages are legalized at once, while the space beside their buffers is free. Legalized
-# together with the 2,746 hold cells that follow, some moved far enough to drive their wires in 0.4 to
-# 0.5 ns, and a branch ended 0.44 ns late (run top-route-16).
-legalize_changed $placed
-set placed [cell_places]
-# The sinks whose clock moved in the balance: their clock nets were edited, and an edited net has no
-# parasitics here, so their timing is known less well than the rest's until the level is extracted again.
-set uncertain {}
-dict for {name time} [sink_arrivals] {
-  if {![dict exists $clock_before $name] || abs($time - [dict get $clock_before $name]) > 0.005} { dict set uncertain $name 1 }
-}
-puts "Clock balance: [dict size $uncertain] of [dict size $clock_before] clock sinks moved"
 # A few nets ended just over their slew and capacitance limits after the first ECO, so the repair keeps
 # a margin here. The antenna diodes of the route stage take some nets over eight loads, and the repair
 # split them with sg13g2_buf_1 cells that then drove field wires in up to 1.1 ns, since a new net has no
@@ -192,29 +122,21 @@ if {$driver_buffers} {
 # HOLD
 # repair_timing -hold put one of its delay cells on the trunk of a fanout tree, where it took over 1 mm of
 # wire and cost 1.9 ns of setup that it could not see, since a new net has no parasitics here (run
-# top-route-14), so each endpoint that misses hold gets delay cells of its own (flow/repair.tcl). Routed, hold
-# came out up to 0.13 ns below this estimate (run top-route-15), since the balance's new clock stages have
-# no parasitics here either, so paths that start or end at a sink whose clock the balance moved are
-# repaired to a wider margin. With that margin on every path, 2,746 cells went in, and those on the spine's
-# feed connections, legalized off the line between register and tile pin, made 138 of its connections
-# over 1.3 times their length (run release-1).
-set eco_hold_margin 0.15
-endpoint_hold_cells $hold_margin 4 eco_hold $eco_hold_margin $uncertain
+# top-route-14), so each endpoint that misses hold gets delay cells of its own (flow/repair.tcl). While the
+# balance ran in this same session, its new clock stages had no parasitics either, and hold came out up to
+# 0.13 ns below this estimate (run top-route-15) and 0.2 ns below it (run top-route-26) even with a margin
+# of 0.15 ns on the paths of the sinks that it had moved; that wide margin put 2,746 cells in (run
+# release-1), and those on the spine's feed connections, legalized off the line between register and tile
+# pin, made 138 of its connections over 1.3 times their length. The balance's stages are extracted now, so
+# every path is repaired to the same margin.
+endpoint_hold_cells $hold_margin 4 eco_hold
 
 # Only new and resized cells move in legalization
 legalize_changed $placed
 check_placement -verbose
 
 # Wires of nets whose pins changed, moved or were sized go, and those nets are routed again.
-set after [net_pins]
-set changed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr changed
-}
-puts "Nets routed again: $changed"
+puts "Nets routed again: [destroy_changed_wires $before]"
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
 global_connect
 
@@ -284,11 +206,7 @@ for {set round 0} {$round < 3} {incr round} {
     global_route -start_incremental
     split_fanout $violators
     legalize_changed $placed
-    dict for {name pins} [net_pins] {
-      if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+    destroy_changed_wires $before
     global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
   }
   filler_placement $fill_cells
