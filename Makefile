@@ -120,7 +120,8 @@ $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
 
-# ECO on the routed top, in two parts: the clock balance, routed and extracted as 6_2_balance, then slew,
+# ECO on the routed top, in two parts: the clock balance, routed and extracted as 6_2_balance and trimmed
+# on those parasitics as 6_4_trim, then slew,
 # setup and hold repaired on its parasitics, the changed nets routed again, and the level finished once
 # more as 7_final
 $(eval $(call stage,bfc_top,eco_clock,6_1_balance.odb, $(OPENROAD) flow/eco_clock.tcl, \
@@ -129,8 +130,14 @@ $(eval $(call stage,bfc_top,eco_clock,6_1_balance.odb, $(OPENROAD) flow/eco_cloc
 $(eval $(call stage,bfc_top,eco_clock_final,6_2_balance.gds, FINISH_IN=6_1_balance FINISH_OUT=6_2_balance $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_1_balance.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
+$(eval $(call stage,bfc_top,eco_trim,6_3_trim.odb, BALANCE_IN=6_2_balance BALANCE_OUT=6_3_trim BALANCE_ADD=0 $(OPENROAD) flow/eco_clock.tcl, \
+  flow/eco_clock.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(TOP_FLOW) $(TOP_SDC) \
+  build/bfc_top/6_2_balance.gds $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,eco_trim_final,6_4_trim.gds, FINISH_IN=6_3_trim FINISH_OUT=6_4_trim $(OPENROAD) flow/finish.tcl, \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_3_trim.odb \
+  $(TILE_VIEWS) build/bfc_tile/6_final.gds))
 $(eval $(call stage,bfc_top,eco,5_2_eco.odb, $(OPENROAD) flow/eco.tcl, \
-  flow/eco.tcl flow/eco_procs.tcl flow/hold.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_2_balance.gds $(TILE_VIEWS)))
+  flow/eco.tcl flow/eco_procs.tcl flow/hold.tcl flow/repair.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_4_trim.gds $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,eco_final,7_final.gds, FINISH_IN=5_2_eco FINISH_OUT=7_final $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_2_eco.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))

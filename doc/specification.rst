@@ -785,6 +785,32 @@ tiles, which are taken off the clock first:
   and moves an SRAM clock pin from 0.07 ns early: with one stage sized to the
   gap, an SRAM pin that lacked 0.42 ns got 0.28 ns and set the flat skew at
   0.754 ns (run release-1; 0.670 ns in run top-route-21).
+- The ECO's balance moves a branch, SRAM or tile clock pin no further than its
+  paths allow: later by no more than the setup slack of the paths that its
+  sinks launch, earlier by no more than that of the paths that they take, each
+  less 0.2 ns. Unlimited, it delayed an ingest read gate by 0.38 ns (release-3)
+  and 0.42 ns (run top-route-26) where the read register's paths into its
+  SRAM's data pins had 0.04 and 0.06 ns of setup slack, and they came out at
+  -0.499 and -0.673 ns, which the ECO's sizing cannot recover. The 0.2 ns
+  covers the error that the balance made on its own stages in run top-route-26,
+  which it measures before their nets have parasitics. A branch so limited stays
+  where the route stage left it.
+- The ECO's balance is routed and extracted on its own (``6_2_balance``) before
+  the ECO's repairs, which then read parasitics for every clock net. Each net
+  that the balance edits loses its extracted parasitics, and a long clock wire
+  then counts as none: in one session with the repairs, a branch that the
+  balance delayed came out at least 0.2 ns later at the fast corner than the
+  repairs had seen (run top-route-26: hold repaired to 0.15 ns there came out
+  at -0.052 ns at a flagger divisor gate's flops).
+- The ECO's balance runs twice, each pass routed and extracted. The first
+  moves branches both ways; the second (``6_4_trim``) reads the first's
+  extraction and only takes stages out or swaps them for faster ones. The
+  first pass's new stages are measured before their nets have parasitics and
+  came out about 0.15 ns longer than measured, and two that legalization put
+  60 and 76 um from their tap took 0.79 ns where a flagger group gate lacked
+  about 0.2 ns (run top-route-28: that group's flops at 5.193 ns, over the
+  cap). The trim took those out (run top-route-29: latest flop 4.865 ns, skew
+  0.670 ns).
 
 The SRAMs keep their lead for hold at their data inputs. Every data and address
 pin with at least 2 ns of setup slack has its own hold delay cell, but the
@@ -852,10 +878,13 @@ misses, the pin of its worst hold path nearest the endpoint whose own setup
 slack pays for the cell, so the cell drives that pin alone and takes no wire
 of the net (a delay cell that ``repair_timing -hold`` put on the trunk of a
 fanout tree drove 1 mm of field wire in 1.9 ns, run top-route-14). The margin
-is 0.05 ns, and 0.15 ns on paths that start or end at a sink whose clock the
-balance moved, since routed hold came out up to 0.13 ns below the ECO's
-estimate there (run top-route-15). In run top-route-21 the balance moved the
-clock of 5,113 of 5,680 sinks, so the wider margin applied almost everywhere.
+is 0.05 ns on every path. While the balance ran in the same session, the
+margin was 0.15 ns on paths that start or end at a sink whose clock the balance
+moved, since routed hold came out up to 0.13 ns below the ECO's estimate there
+(run top-route-15); the balance moved the clock of 5,113 of 5,680 sinks (run
+top-route-21), so that margin applied almost everywhere, and it still left
+-0.052 ns (run top-route-26). The balance's stages now have parasitics when
+hold is repaired.
 
 An antenna diode is a load too. After the ECO's antenna repair, a net that
 the diodes took over its fanout limit has the real loads with the most setup

@@ -22,6 +22,9 @@ if {![info exists balance_chain]} { set balance_chain 0 }
 # (run top-route-26, a flagger divisor gate, found by its hold miss at the fast corner).
 if {![info exists balance_limits]} { set balance_limits 0 }
 if {![info exists balance_reserve]} { set balance_reserve 0.2 }
+# With $balance_add at 0 the balance only takes stages out or swaps them for faster ones: the ECO's second
+# pass, which trims the overshoot of the first on its extracted parasitics.
+if {![info exists balance_add]} { set balance_add 1 }
 
 # The buffer that a branch's delay goes in front of: the tap beside a gate, the free flops' own buffer or
 # an SRAM's clock buffer. "" where the tree stage gave the branch none.
@@ -113,7 +116,11 @@ proc move_branch {buffer offset name {later 1e9} {earlier 1e9}} {
     set earlier [expr {$earlier - $delay}]
     incr moved
   }
-  global balance_chain
+  global balance_chain balance_add
+  if {!$balance_add} {
+    if {$moved} { lappend balance_log [format "%-48s %7.3f ns off, %7.3f ns moved" [$buffer getName] $start [expr {$start - $offset}]] }
+    return $moved
+  }
   if {!$balance_chain} {
     if {$offset < -0.1} {
       lassign [center_um $buffer] x y

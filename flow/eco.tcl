@@ -4,13 +4,13 @@ source flow/hold.tcl
 source flow/eco_procs.tcl
 
 # ECO, SECOND PART: REPAIRS ON THE EXTRACTED LEVEL
-# The first part (flow/eco_clock.tcl) balanced the tree, and its edits were routed and extracted, so every
-# clock net here has parasitics again.
+# The first part (flow/eco_clock.tcl) balanced the tree in two passes, and its edits were routed and
+# extracted (6_4_trim), so every clock net here has parasitics again.
 set ::clock_tree_built 1
-read_db $build/6_2_balance.odb
+read_db $build/6_4_trim.odb
 read_timing {slow fast}
 read_constraints
-foreach corner {slow fast} { read_spef -corner $corner $build/6_2_balance_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build/6_4_trim_$corner.spef }
 routing_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

@@ -8,11 +8,22 @@ source flow/eco_procs.tcl
 # with the repairs, the balance's delayed branches came out up to 0.2 ns later than the repairs had seen
 # (run top-route-26), and its stages in front of an ingest read gate cost 0.4 ns of setup that the repairs
 # never saw (release-3).
+# It runs twice. The first pass (6_final to 6_1_balance) moves branches both ways. Its new stages are
+# measured before their nets have parasitics, and some came out far later than measured: a flagger group
+# gate's two stages took 0.79 ns once routed (run top-route-28, its flops at 5.193 ns, over the 5.1 ns cap).
+# The second pass (BALANCE_ADD=0, 6_2_balance to 6_3_trim) reads the first's extraction and only takes
+# stages out or swaps them for faster ones.
+set input 6_final
+set output 6_1_balance
+if {[info exists ::env(BALANCE_IN)]} { set input $::env(BALANCE_IN) }
+if {[info exists ::env(BALANCE_OUT)]} { set output $::env(BALANCE_OUT) }
+set balance_add 1
+if {[info exists ::env(BALANCE_ADD)]} { set balance_add $::env(BALANCE_ADD) }
 set ::clock_tree_built 1
-read_db $build/6_final.odb
+read_db $build/$input.odb
 read_timing {slow fast}
 read_constraints
-foreach corner {slow fast} { read_spef -corner $corner $build/6_final_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build/${input}_$corner.spef }
 routing_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -33,11 +44,11 @@ source flow/clock_balance.tcl
 legalize_changed $placed
 check_placement -verbose
 puts "Nets routed again: [destroy_changed_wires $before]"
-global_route -end_incremental -congestion_report_file $build/reports/6_1_balance_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${output}_congestion.rpt
 global_connect
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $build/reports/6_1_balance_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 
-save_stage 6_1_balance
+save_stage $output
