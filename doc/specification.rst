@@ -805,12 +805,13 @@ tiles, which are taken off the clock first:
 - The ECO's balance runs twice, each pass routed and extracted. The first
   moves branches both ways; the second (``6_4_trim``) reads the first's
   extraction and only takes stages out or swaps them for faster ones. The
-  first pass's new stages are measured before their nets have parasitics and
-  came out about 0.15 ns longer than measured, and two that legalization put
-  60 and 76 um from their tap took 0.79 ns where a flagger group gate lacked
-  about 0.2 ns (run top-route-28: that group's flops at 5.193 ns, over the
-  cap). The trim took those out (run top-route-29: latest flop 4.865 ns, skew
-  0.670 ns).
+  first pass's new stages are measured before their nets have parasitics: of
+  the 187 branches that it delayed in run top-route-28, 48 came out more than
+  0.1 ns past the target, 0.03 to 0.46 ns later than measured, and two stages
+  that legalization put 60 and 76 um from their tap took 0.79 ns where a
+  flagger group gate lacked about 0.2 ns (that group's flops at 5.193 ns,
+  over the cap). The trim took those out (run top-route-29: latest flop
+  4.865 ns, skew 0.667 ns).
 
 The SRAMs keep their lead for hold at their data inputs. Every data and address
 pin with at least 2 ns of setup slack has its own hold delay cell, but the

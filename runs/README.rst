@@ -421,3 +421,23 @@ A record of each run is beside this file.
      - 0
      - not run
      - not recorded
+   * - `top-route-28 <top-route-28.rst>`_
+     - 4a871bd
+     - top
+     - the two-part ECO (balance limited by setup, routed and extracted before the repairs) on top-route-26's 6_final; insertion 5.193 ns, skew 0.994 ns
+     - +0.041
+     - 0
+     - +0.077, +0.045 (fast)
+     - 0
+     - not run
+     - 813,756
+   * - `top-route-29 <top-route-29.rst>`_
+     - 4ebe73c
+     - top
+     - the balance's trim pass on top-route-28's 6_2_balance, then the ECO's repairs; insertion 4.198 to 4.865 ns, skew 0.667 ns, port registers from 4.336 ns
+     - +0.037
+     - 0
+     - +0.079, +0.046 (fast)
+     - 0
+     - not run
+     - 811,766

@@ -15,16 +15,16 @@ bfc_tile,timed_endpoints,15898
 bfc_tile,wire_length_um,1.29506e+06
 bfc_top,bench_beam_latency_cycles,12
 bfc_top,bench_set_interval_cycles,4
-bfc_top,cell_area_um2,850725
+bfc_top,cell_area_um2,811766
 bfc_top,core_area_um2,5.79923e+06
 bfc_top,die_area_um2,5.8804e+06
 bfc_top,excepted_endpoints,352
 bfc_top,exceptions,18
-bfc_top,hold_slack_ns,0.054777
+bfc_top,hold_slack_ns,0.046436
 bfc_top,max_delays_ns,17.2727
 bfc_top,period_ns,7.2727
-bfc_top,power_mw,134.239
-bfc_top,setup_slack_ns,-0.499219
+bfc_top,power_mw,133.172
+bfc_top,setup_slack_ns,0.036735
 bfc_top,synth_cells,31756
 bfc_top,timed_endpoints,27787
-bfc_top,wire_length_um,3.45783e+06
+bfc_top,wire_length_um,3.22278e+06
