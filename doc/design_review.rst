@@ -53,7 +53,10 @@ constraints.
        SRAM clock pins at 4.392 to 4.698 ns and a flat skew of 0.682 ns, and
        so does run release-2, which repeats its database. Run release-3 meets
        hold at both corners (+0.055 ns at fast) with the SRAM clock pins at
-       4.414 to 4.679 ns and a flat skew of 0.661 ns: it passes.
+       4.414 to 4.679 ns and a flat skew of 0.661 ns: it passes. Run
+       top-route-29 (the two-part ECO, not a release run) meets hold at both
+       corners (+0.046 ns at fast in signoff's slack check) with the SRAM clock
+       pins at 4.36 to 4.66 ns and a flat skew of 0.667 ns.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -185,6 +188,12 @@ constraints.
        a release run) measures 4.347 to 5.238 ns, a skew of 0.891 ns, with a
        flagger group gate's flops over the cap: the ECO's balance leaves single
        branches late, and the margin under the cap is 0.025 ns in release-3.
+       With the ECO's balance limited by setup slack (run top-route-28, not a
+       release run) it measures 4.199 to 5.193 ns, a skew of 0.994 ns, with the
+       port registers at 4.340 to 4.873 ns; after the balance's trim pass (run
+       top-route-29) 4.198 to 4.865 ns, a skew of 0.667 ns, with the port
+       registers at 4.336 to 4.760 ns, under the window by 0.064 ns at the
+       corner turn's row registers, whose branch the limit kept early: it fails.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.

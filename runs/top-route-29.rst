@@ -56,6 +56,13 @@ parasitics:
    net length              45 of 1,328 spine connections over 1.3 (worst 2.68, a return
                            connection through one hold cell)                                         FAIL
 
+The 45 misses, listed in full by a scratch copy of ``scripts/net_length.tcl``
+that prints every miss rather than the worst 20 (the copy is not in the
+repository): 21 return connections through one hold cell at the beam sum's
+early return registers, 20 feed connections with no cell that the router took
+round, and four others (``u_weight_store.weight_valid[2]``,
+``u_feed.valid_copy[0]`` and two weight-data connections).
+
 The trim took out the overshoot: the latest flop is at 4.865 ns and the skew
 is 0.667 ns, and setup and hold still meet. Of the 187 branches that the
 first pass delayed, 48 came out more than 0.1 ns past the target, 0.03 to

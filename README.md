@@ -28,24 +28,19 @@ length (214 misses) and the flat timing (the same setup paths) fail. The
 outline is 2,764.80 x 2,126.88 um (1.300:1), and the RTL is the frozen RTL of
 commit d45628a.
 
-Release-3 closes the set-word paths that limited release-2: the ECO's driver
-buffers now take every long net whose driver pin has under 0.2 ns of setup
-slack (commit c3689b2), and the set-word register of release-2's worst path
-drives its field wire through one. The corner turn's word gate also runs
-0.15 ns early (8330dd6).
-
-After release-3, commit 0860f6b makes the feed gate run 0.1 ns late, so that
-the feed connections' hold needs no ECO cell: in run top-route-26 (the flow
-of 0860f6b, not a release run) the spine net-length misses fell from 214 to
-46, while that run's tree came out with other misses (setup -0.673 ns on the
-same ingest paths, hold -0.052 ns at fast in one flagger engine, a flagger
-group's flops at 5.238 ns over the insertion cap). No release run has the
-lag yet.
-
-Release 1.0 (run release-1) is the hand-off that `doc/integration.rst`
-describes; release-3's views are built by the same `make views` and differ in
-the figures of `runs/release-3.rst`. The integration notes have not been
-brought to release-2's or release-3's figures.
+Since release-3 the top's ECO is split in two (commits 4a871bd and 4ebe73c).
+Its clock balance moves a branch no further than the setup slack of the paths
+its sinks launch or take, less 0.2 ns; it is routed and extracted, trimmed once
+on that extraction, and extracted again before the ECO's repairs, which then
+see every clock net's parasitics. On the routed top of run top-route-26, the
+ECO stages of 4ebe73c (run top-route-29, not a release run) meet setup at
++0.037 ns and hold at +0.046 ns in signoff's own slack check, with the
+figures recorded in `runs/signoff.csv`; flat timing in func mode passes at
+both corners, the insertion cap and skew pass (4.198 to 4.865 ns, 0.667 ns),
+the port registers start at 4.336 ns under their 4.4 ns window, and the spine
+net length misses on 45 connections. A clean `make signoff` of commit 6e7583f
+(release-6) was started from an empty build to confirm this in one run; its
+outcome is in the section below when it has finished.
 
 ## Targets and results
 
@@ -59,22 +54,22 @@ Figures are from run release-3 (commit 8330dd6) unless another run is named.
 | top cells of its own | 15,000 estimated | 27,423 | release-3 |
 | tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | release-3 |
 | tile hold WNS, fast corner | 0 | +0.088 ns | release-3 |
-| top setup WNS, slow corner, OCV, extracted | 0 | -0.499 ns (TNS -2.403 ns); best -0.367 ns | release-3; top-route-8 |
-| top hold WNS, both corners | 0 | +0.055 ns (fast), +0.124 ns (slow) | release-3 |
-| flat timing, both levels' netlists and parasitics | 0 | func slow -0.499 ns (the top paths above); func fast, shift slow and shift fast pass | release-3 |
+| top setup WNS, slow corner, OCV, extracted | 0 | -0.499 ns (TNS -2.403 ns); +0.037 ns in signoff's slack check | release-3; top-route-29 |
+| top hold WNS, both corners | 0 | +0.055 ns (fast), +0.124 ns (slow); +0.046 ns (fast), +0.079 ns (slow) | release-3; top-route-29 |
+| flat timing, both levels' netlists and parasitics | 0 | func slow -0.499 ns (the top paths above); func fast, shift slow and shift fast pass; func slow +0.037 ns and func fast pass (shift not run) | release-3; top-route-29 |
 | outline | 1.3:1 | 2,764.80 x 2,126.88 um | release-3 |
 | tile utilization at floorplan | 58% | 58.0% | release-3 |
 | plain channel between tiles | 40 um max | 39.84 um | release-3 |
 | field channels, vertical tracks used | 60% max (review R3) | 62% (gap beside the weight SRAM, 127 of 206 tracks) | release-3 |
-| compute-clock insertion | 5.1 ns max | 4.414 to 5.075 ns; port registers 4.704 to 4.895 ns, inside the 4.4 to 5.1 ns window | flat script, release-3 |
-| compute-clock skew | 0.7 ns max | 0.661 ns (top flops 0.483 ns, SRAMs 0.266 ns, each tile 0.246 ns) | flat script, release-3 |
+| compute-clock insertion | 5.1 ns max | 4.414 to 5.075 ns, port registers 4.704 to 4.895 ns, inside the 4.4 to 5.1 ns window; 4.198 to 4.865 ns, port registers 4.336 to 4.760 ns, under the window | flat script, release-3; top-route-29 |
+| compute-clock skew | 0.7 ns max | 0.661 ns (top flops 0.483 ns, SRAMs 0.266 ns, each tile 0.246 ns); 0.667 ns | flat script, release-3; top-route-29 |
 | static IR drop, tile | 1.5% | 0.261% | release-3 |
 | static IR drop, top | 1.5% | 0.27% (3.26 mV) | release-3 |
 | tile DRC, LVS | clean | clean, LVS passes | release-3 |
 | top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-3 |
-| spine net length | 1.3 x Manhattan | 214 of 1,328 connections over (worst 9.92, 150.6 um for 15.2 um); best 46 | release-3; top-route-26 |
+| spine net length | 1.3 x Manhattan | 214 of 1,328 connections over (worst 9.92, 150.6 um for 15.2 um); 45 (worst 2.68) | release-3; top-route-29 |
 | one tile abstract for four instances | yes | passes | release-3 |
-| power, workload | | tile 16.5 mW; top 134.2 mW with its four tiles | release-3 |
+| power, workload | | tile 16.5 mW; top 134.2 mW with its four tiles; top 133.2 mW | release-3; top-route-29 |
 
 ## What is closed and what is open
 
@@ -95,39 +90,37 @@ simulation, scan flush of every chain and tile-abstract check.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup: -0.499 ns (release-3) on the ingest's read-modify-write,
-  `u_ingest.g_sram[4].data_q[13]` into the data pins of `u_sram4` and
-  `u_ingest.first` into `u_sram5` (-0.441 ns); the best is -0.367 ns
-  (top-route-8). Two causes stack on these paths: the route stage's hold
-  repair left four delay cells (2.6 ns) on the read register's paths, two at
-  its output where every path from it passes them, and the ECO's balance then
-  added 0.40 ns in front of its read gate, so that the register launches
-  0.7 ns after the SRAM's clock pin where the plan has 0.3 ns. The ECO's
-  estimate did not see the miss, since its new clock stages have no
-  parasitics there: sizing the delay cells on failing paths down in the ECO
-  (top-route-27, not kept) swapped one cell, none of these four, and came
-  out at -0.514 ns.
-  Earlier attempts, on the set word: the ECO's sizing (top-route-7 and -8),
-  the ingest's own sample-word copies (withdrawn, top-route-10 to -12), the
-  clock balance with the ECO's driver buffers (top-route-13), the early
-  return branch with the ECO's hold and design repair kept off the field
-  wires (top-route-14 to -18), hold cells that no longer drive field wires
-  with an ECO that sizes without losing parasitics (top-route-19 to -22), and
-  the driver buffers by name and path search (top-route-23 to -25), closed
-  by driver-pin slack in release-3.
-- Spine net length: 214 of 1,328 connections over 1.3 times their Manhattan
-  length (release-3), feed connections through one hold cell of the ECO that
-  legalization placed off the line. With the feed gate 0.1 ns late (0860f6b,
-  top-route-26), 46: 21 return connections through a hold cell at the beam
-  sum's return registers, 20 feed connections that the router took round,
-  and five others; no release run has the lag yet.
-- The ECO's balance leaves branches late: a flagger group gate's flops at
-  5.075 ns in release-3, 0.025 ns under the cap, and at 5.238 ns, over it, in
-  top-route-26.
+- Top setup in a release run: -0.499 ns in release-3, on the ingest's
+  read-modify-write, `u_ingest.g_sram[4].data_q[13]` into the data pins of
+  `u_sram4`. The route stage's hold repair left four delay cells (2.6 ns) on
+  the read register's paths, two at its output, and the ECO's balance then
+  added 0.40 ns in front of its read gate with no parasitics for its new
+  stages. The two-part ECO (4a871bd, 4ebe73c) limits the balance by setup
+  slack and extracts it before the repairs: +0.041 ns (top-route-28) and
+  +0.037 ns (top-route-29, the figure that signoff's slack check gives on
+  that build). The signoff row for the top's setup is taken out of
+  `signoff/pending` on that evidence; release-6 has to confirm it from one
+  clean run. Earlier attempts: top-route-7 to -27 (the run table).
+- Port registers under their window: the corner turn's row registers at
+  4.336 ns (top-route-29) against the 4.4 ns floor. They share their branch
+  buffer with a stream-receiver register whose paths had 0.069 ns of setup
+  slack, so the limited balance left that branch early. A twin buffer for
+  such flops is being tried (run top-route-30); in release-3 the window
+  passed with the unlimited balance that cost the setup above.
+- Spine net length: 45 of 1,328 connections over 1.3 times their Manhattan
+  length (top-route-29; 214 in release-3): 21 return connections through a
+  hold cell at the beam sum's early return registers, 20 feed connections
+  that the router took round and four others. The feed lag (0860f6b) and the hold repair on
+  extracted clock stages (156 ECO hold cells where release-3 had 2,663) took
+  out release-3's feed connections through hold cells.
+- The ECO's balance left a flagger group gate's flops late in release-3
+  (5.075 ns) and over the cap in top-route-26 (5.238 ns) and -28 (5.193 ns,
+  two stages that legalization put 60 and 76 um from their tap); the trim pass
+  of 4ebe73c takes them to 4.865 ns (top-route-29).
 - Field channels: the gap beside the weight SRAM at 62% (127 of 206 tracks),
   over the 60% of review R3.
-- Flat timing: func at slow misses setup by 0.499 ns on the top's own paths
-  above (release-3); func at fast and shift at both corners pass.
+- Flat timing: func at slow missed setup by 0.499 ns in release-3; in
+  top-route-29 func passes at both corners (shift not run there).
 - The integration notes describe release 1.0's views, not release-3's.
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
   reset) and three top mutants (14, 15, 104). The bench asserts each reset
