@@ -812,6 +812,15 @@ tiles, which are taken off the clock first:
   flagger group gate lacked about 0.2 ns (that group's flops at 5.193 ns,
   over the cap). The trim took those out (run top-route-29: latest flop
   4.865 ns, skew 0.667 ns).
+- In the trim pass, a branch that holds a port register under 4.45 ns (the
+  window's floor and 0.05 ns) may still gain stages, within its setup limits.
+  The stream receiver's and the corner turn's port registers stayed at
+  4.336 ns after the first pass (run top-route-29), since their paths into
+  the flagger had no setup slack to give until the first pass had moved the
+  flagger registers that take them; with this the port registers start at
+  4.427 ns (run top-route-31). Giving the registers that hold a branch back a
+  twin buffer of their own instead left them earlier still (4.293 ns, run
+  top-route-30), since they are port registers themselves.
 
 The SRAMs keep their lead for hold at their data inputs. Every data and address
 pin with at least 2 ns of setup slack has its own hold delay cell, but the

@@ -25,6 +25,13 @@ if {![info exists balance_reserve]} { set balance_reserve 0.2 }
 # With $balance_add at 0 the balance only takes stages out or swaps them for faster ones: the ECO's second
 # pass, which trims the overshoot of the first on its extracted parasitics.
 if {![info exists balance_add]} { set balance_add 1 }
+# PORT REGISTERS
+# The port registers, the first register after each sample input and the last before each beam output,
+# take the clock no earlier than the floor of their window (specification, Clock tree). In the trim pass a
+# branch that holds one under $balance_port_floor may still gain stages, within its limits: the corner
+# turn's and the stream receiver's port registers stayed at 4.336 ns, since their paths had no setup slack
+# to give before the first pass moved the flagger's registers that take them (run top-route-29).
+if {![info exists balance_port_floor]} { set balance_port_floor 0.0 }
 
 # The buffer that a branch's delay goes in front of: the tap beside a gate, the free flops' own buffer or
 # an SRAM's clock buffer. "" where the tree stage gave the branch none.
@@ -85,8 +92,9 @@ proc branch_limits {insts} {
 # Moves a branch by offset (ns, late is positive) at the buffer in front of it, no more than $later later
 # and $earlier earlier. A late branch loses the stages in front of its buffer, or has one swapped for a
 # faster cell where taking it out would overshoot. A stage that overshoots a limit is put back.
-proc move_branch {buffer offset name {later 1e9} {earlier 1e9}} {
-  global balance_log
+proc move_branch {buffer offset name {later 1e9} {earlier 1e9} {add ""}} {
+  global balance_log balance_add
+  if {$add eq ""} { set add $balance_add }
   set start $offset
   set moved 0
   while {$offset > 0.1 && $earlier > 0.0} {
@@ -116,8 +124,8 @@ proc move_branch {buffer offset name {later 1e9} {earlier 1e9}} {
     set earlier [expr {$earlier - $delay}]
     incr moved
   }
-  global balance_chain balance_add
-  if {!$balance_add} {
+  global balance_chain
+  if {!$add} {
     if {$moved} { lappend balance_log [format "%-48s %7.3f ns off, %7.3f ns moved" [$buffer getName] $start [expr {$start - $offset}]] }
     return $moved
   }
@@ -192,6 +200,24 @@ dict for {branch flops} $groups {
 }
 puts [format "Clock balance: branch target %.3f ns" $target]
 
+set port_registers {}
+if {!$balance_add && $balance_port_floor > 0} {
+  foreach pin [concat [get_fanout -from [get_ports s_axis_*] -endpoints_only -flat] \
+                 [get_fanin -to [get_ports m_axis_beam_*] -startpoints_only -flat]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} { dict set port_registers [[$iterm getInst] getName] 1 }
+  }
+  if {![dict size $port_registers]} { error "no port registers found for the balance" }
+}
+proc early_port_register {flops} {
+  global port_registers balance_port_floor
+  foreach iterm $flops {
+    if {[dict exists $port_registers [[$iterm getInst] getName]] && [arrival $iterm] < $balance_port_floor} { return 1 }
+  }
+  return 0
+}
+set port_branches 0
+
 set index 0
 set moved 0
 set unmoved 0
@@ -204,8 +230,14 @@ dict for {branch flops} $groups {
     incr unmoved
     continue
   }
-  incr moved [move_branch $buffer $offset ${balance_name}_[incr index] {*}[branch_limits [lmap iterm $flops { $iterm getInst }]]]
+  set add $balance_add
+  if {!$add && $offset < -0.1 && [dict size $port_registers] && [early_port_register $flops]} {
+    set add 1
+    incr port_branches
+  }
+  incr moved [move_branch $buffer $offset ${balance_name}_[incr index] {*}[branch_limits [lmap iterm $flops { $iterm getInst }]] $add]
 }
+if {[dict size $port_registers]} { puts "Clock balance: $port_branches branches with port registers under [format %.2f $balance_port_floor] ns may gain stages" }
 
 # SRAM CLOCK PINS
 foreach sram [concat [macro_insts RM_IHPSG13_1P_64x64_*] [macro_insts RM_IHPSG13_1P_256x64_*]] {

@@ -19,6 +19,9 @@ if {[info exists ::env(BALANCE_IN)]} { set input $::env(BALANCE_IN) }
 if {[info exists ::env(BALANCE_OUT)]} { set output $::env(BALANCE_OUT) }
 set balance_add 1
 if {[info exists ::env(BALANCE_ADD)]} { set balance_add $::env(BALANCE_ADD) }
+# In the trim pass a branch with a port register under the window's floor of 4.4 ns (specification, Clock
+# tree), with 0.05 ns to spare, may still gain stages.
+set balance_port_floor [expr {$balance_add ? 0.0 : 4.45}]
 set ::clock_tree_built 1
 read_db $build/$input.odb
 read_timing {slow fast}
@@ -36,6 +39,8 @@ set placed [cell_places]
 source flow/clock_procs.tcl
 set balance_chain 1
 set balance_limits 1
+# The trim pass's stages need names of their own: the first pass's are taken
+if {!$balance_add} { set balance_name clk_trim_delay }
 source flow/clock_balance.tcl
 
 # The balance's stages are legalized at once, while the space beside their buffers is free. Legalized

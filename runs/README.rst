@@ -441,3 +441,23 @@ A record of each run is beside this file.
      - 0
      - not run
      - 811,766
+   * - `top-route-30 <top-route-30.rst>`_
+     - 6e7583f and a change to the balance, not kept
+     - top
+     - the balance's first pass with twin buffers for the flops that hold a branch back, stopped after its extraction; port registers from 4.293 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - `top-route-31 <top-route-31.rst>`_
+     - 6e7583f and the port-register floor of the trim pass (committed after it)
+     - top
+     - the trim pass and the ECO's repairs on top-route-28's 6_2_balance; insertion 4.196 to 4.866 ns, skew 0.670 ns, port registers from 4.423 ns
+     - +0.040
+     - 0
+     - +0.078, +0.026 (fast)
+     - 0
+     - not run
+     - 811,857

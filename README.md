@@ -105,8 +105,13 @@ Open, each with its figure in `signoff/pending`:
   4.336 ns (top-route-29) against the 4.4 ns floor. They share their branch
   buffer with a stream-receiver register whose paths had 0.069 ns of setup
   slack, so the limited balance left that branch early. A twin buffer for
-  such flops is being tried (run top-route-30); in release-3 the window
-  passed with the unlimited balance that cost the setup above.
+  such flops left them earlier still, since they are port registers
+  themselves (top-route-30, not kept). Letting the trim pass delay a branch
+  with a port register under 4.45 ns, within its setup limits (committed
+  after 6e7583f), takes them to 4.423 ns, and then every check that was run
+  passes except the net length: signoff's slack check (+0.040 ns setup,
+  +0.026 ns hold), flat func timing at both corners, insertion and skew
+  (4.196 to 4.866 ns, 0.670 ns) (top-route-31). Release-6 does not have it.
 - Spine net length: 45 of 1,328 connections over 1.3 times their Manhattan
   length (top-route-29; 214 in release-3): 21 return connections through a
   hold cell at the beam sum's early return registers, 20 feed connections
