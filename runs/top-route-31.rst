@@ -56,6 +56,8 @@ Checks on these outputs:
    flat timing func slow     setup +0.040 ns (u_ingest.first -> u_sram5 A_DIN[12]),
                              hold +0.078 ns                                          PASS
    flat timing func fast     setup +2.632 ns, hold +0.026 ns                         PASS
+   flat timing shift slow    setup +6.277 ns, hold +0.078 ns                         PASS
+   flat timing shift fast    setup +6.968 ns, hold +0.026 ns                         PASS
    clock insertion           all sinks 4.196 to 4.866 ns, skew 0.670 ns;
                              port registers 4.423 to 4.760 ns                        PASS
    net length                45 of 1,328 over 1.3 (21 return through a hold cell,
@@ -66,5 +68,5 @@ hold is 0.020 ns lower than in top-route-29 (+0.026 against +0.046 ns, at a
 corner-turn SRAM's data pin), still above zero. The change is kept (committed
 after release-6 had started from 6e7583f, so release-6 does not have it).
 
-What was not run: the sign-off's other checks, the shift-mode flat timing, the
-scan flush and the hand-off views on these outputs.
+What was not run: the sign-off's other checks, the scan flush and the
+hand-off views on these outputs.
