@@ -461,3 +461,13 @@ A record of each run is beside this file.
      - 0
      - not run
      - 811,857
+   * - `release-6 <release-6.rst>`_
+     - 6e7583f
+     - both
+     - make signoff from one commit: GDS, views, sign-off with the release bars (tile PASS, top FAIL on the clock slew at the typical corner, 4 pins)
+     - +0.037 (top), +0.107 (tile)
+     - 0 (top)
+     - +0.046 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 811,770 (top), 520,101 (tile)

@@ -8,68 +8,73 @@ place, and forms four beams and the full correlation matrix of every channel.
 The top `bfc_top` holds the 13 SRAMs, ingest, flagger, corner turn and output
 logic; the partition `bfc_tile` is hardened once and placed four times.
 
-![Routed top](runs/release-3.png)
+![Routed top](runs/release-6.png)
 
-*Routed top of run release-3: the SRAM column on the west with the vertical
+*Routed top of run release-6: the SRAM column on the west with the vertical
 band along its edge (Metal4) and the gap beside the tiles, the four tiles and
 the spine between the tile rows (Metal5). Drawn by `flow/image.py` with
 `-rd kind=routed` from 7_final.def.*
 
-Run release-3 is one `make signoff` from a clean checkout of commit 8330dd6
-with an empty build on a new machine, from start to end with no change to the
-checkout, and the block is **not signed off**. The tile passes its sign-off
-with the release bars (SIGNOFF PASS, 29 checks), with the same figures as
-release-2. The top passes 30 checks: DRC, LVS, antenna, gate simulation,
-equivalence, crossings, grid, IR drop, power, the electrical limits and hold
-at both corners; it misses setup by 0.499 ns on the ingest's
-read-modify-write into the data pins of two ingest SRAMs. Of the project's own
-checks, the flat clock insertion and skew pass (0.661 ns), and the spine net
-length (214 misses) and the flat timing (the same setup paths) fail. The
-outline is 2,764.80 x 2,126.88 um (1.300:1), and the RTL is the frozen RTL of
-commit d45628a.
+Run release-6 is one `make signoff` from a clean checkout of commit 6e7583f
+with an empty build, from start to end with no change to the checkout, and the
+block is **not signed off**. The tile passes its sign-off with the release
+bars (SIGNOFF PASS, 29 checks), with the same figures as release-2 and
+release-3. The top passes 30 checks, setup (+0.037 ns) and hold (+0.046 ns)
+among them for the first time in a release run, with DRC, LVS, antenna, gate
+simulation, equivalence, crossings, grid, IR drop, power and the electrical
+limits; it fails the clocks check on the clock slew at the typical corner,
+154 ps against 150 ps at four flops of one leaf net of the tree. Of the
+project's own checks, flat timing passes in both modes at both corners, the
+insertion cap and skew pass (4.198 to 4.865 ns, 0.667 ns), and the
+port-register window (from 4.336 ns, under 4.4 ns) and the spine net length
+(45 misses) fail; the floorplan check, the four-state reset simulation and
+the scan flush pass. The outline is 2,764.80 x 2,126.88 um (1.300:1), and the
+RTL is the frozen RTL of commit d45628a.
 
-Since release-3 the top's ECO is split in two (commits 4a871bd and 4ebe73c).
-Its clock balance moves a branch no further than the setup slack of the paths
-its sinks launch or take, less 0.2 ns; it is routed and extracted, trimmed once
-on that extraction, and extracted again before the ECO's repairs, which then
-see every clock net's parasitics. On the routed top of run top-route-26, the
-ECO stages of 4ebe73c (run top-route-29, not a release run) meet setup at
-+0.037 ns and hold at +0.046 ns in signoff's own slack check, with the
-figures recorded in `runs/signoff.csv`; flat timing in func mode passes at
-both corners, the insertion cap and skew pass (4.198 to 4.865 ns, 0.667 ns),
-the port registers start at 4.336 ns under their 4.4 ns window, and the spine
-net length misses on 45 connections. A clean `make signoff` of commit 6e7583f
-(release-6) was started from an empty build to confirm this in one run; its
-outcome is in the section below when it has finished.
+Against release-3 (commit 8330dd6, setup -0.499 ns) release-6 carries the
+feed gate's 0.1 ns lag (0860f6b) and the two-part ECO (4a871bd, 4ebe73c). The
+ECO's clock balance moves a branch no further than the setup slack of the
+paths its sinks launch or take, less 0.2 ns; it is routed and extracted,
+trimmed once on that extraction, and extracted again before the ECO's
+repairs, which then see every clock net's parasitics. Its hold cells fell
+from 2,663 to 156.
+
+After release-6, commit 1b370af lets the trim pass delay a branch with a port
+register under 4.45 ns: on the same routed top (run top-route-31, not a
+release run) the port registers start at 4.423 ns and the insertion check
+passes, with setup +0.040 ns and hold +0.026 ns in signoff's slack check. No
+release run has it yet, and the typical-corner clock slew is not fixed in
+any commit.
 
 ## Targets and results
 
-Figures are from run release-3 (commit 8330dd6) unless another run is named.
+Figures are from run release-6 (commit 6e7583f) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sample-set interval | 4 cycles | 4 | release-3 bench |
-| beam latency, read to second beat | 12 cycles max | 12 | release-3 bench |
-| tile cells (synthesis, no buffers or ties) | 16,500 estimated | 22,891 | release-3 (as tile-route-5) |
-| top cells of its own | 15,000 estimated | 27,423 | release-3 |
-| tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | release-3 |
-| tile hold WNS, fast corner | 0 | +0.088 ns | release-3 |
-| top setup WNS, slow corner, OCV, extracted | 0 | -0.499 ns (TNS -2.403 ns); +0.037 ns in signoff's slack check | release-3; top-route-29 |
-| top hold WNS, both corners | 0 | +0.055 ns (fast), +0.124 ns (slow); +0.046 ns (fast), +0.079 ns (slow) | release-3; top-route-29 |
-| flat timing, both levels' netlists and parasitics | 0 | func slow -0.499 ns (the top paths above); func fast, shift slow and shift fast pass; func slow +0.037 ns and func fast pass (shift not run) | release-3; top-route-29 |
-| outline | 1.3:1 | 2,764.80 x 2,126.88 um | release-3 |
-| tile utilization at floorplan | 58% | 58.0% | release-3 |
-| plain channel between tiles | 40 um max | 39.84 um | release-3 |
-| field channels, vertical tracks used | 60% max (review R3) | 62% (gap beside the weight SRAM, 127 of 206 tracks) | release-3 |
-| compute-clock insertion | 5.1 ns max | 4.414 to 5.075 ns, port registers 4.704 to 4.895 ns, inside the 4.4 to 5.1 ns window; 4.198 to 4.865 ns, port registers 4.336 to 4.760 ns, under the window | flat script, release-3; top-route-29 |
-| compute-clock skew | 0.7 ns max | 0.661 ns (top flops 0.483 ns, SRAMs 0.266 ns, each tile 0.246 ns); 0.667 ns | flat script, release-3; top-route-29 |
-| static IR drop, tile | 1.5% | 0.261% | release-3 |
-| static IR drop, top | 1.5% | 0.27% (3.26 mV) | release-3 |
-| tile DRC, LVS | clean | clean, LVS passes | release-3 |
-| top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-3 |
-| spine net length | 1.3 x Manhattan | 214 of 1,328 connections over (worst 9.92, 150.6 um for 15.2 um); 45 (worst 2.68) | release-3; top-route-29 |
-| one tile abstract for four instances | yes | passes | release-3 |
-| power, workload | | tile 16.5 mW; top 134.2 mW with its four tiles; top 133.2 mW | release-3; top-route-29 |
+| sample-set interval | 4 cycles | 4 | release-6 bench |
+| beam latency, read to second beat | 12 cycles max | 12 | release-6 bench |
+| tile cells (synthesis, no buffers or ties) | 16,500 estimated | 22,891 | release-3 (as tile-route-5; the tile is unchanged since) |
+| top cells of its own | 15,000 estimated | 27,423 | release-3 (the top's RTL and synthesis are unchanged since) |
+| tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | release-6 |
+| tile hold WNS, fast corner | 0 | +0.088 ns | release-6 |
+| top setup WNS, slow corner, OCV, extracted | 0 | +0.037 ns (release-3: -0.499 ns) | release-6 |
+| top hold WNS, both corners | 0 | +0.046 ns (fast), +0.079 ns (slow, flat script) | release-6 |
+| top clock slew, typical corner | 150 ps max | 154.25 ps at 4 of 5,758 clock pins | release-6 |
+| flat timing, both levels' netlists and parasitics | 0 | func and shift pass at both corners (func slow +0.037 ns, worst hold +0.046 ns) | release-6 |
+| outline | 1.3:1 | 2,764.80 x 2,126.88 um | release-6 |
+| tile utilization at floorplan | 58% | 58.0% | release-6 |
+| plain channel between tiles | 40 um max | 39.84 um | release-6 |
+| field channels, vertical tracks used | 60% max (review R3) | 62% (gap beside the weight SRAM, 127 of 206 tracks) | release-3 (not counted again) |
+| compute-clock insertion | 5.1 ns max | 4.198 to 4.865 ns; port registers 4.336 to 4.760 ns, under the 4.4 to 5.1 ns window (4.423 ns in top-route-31) | flat script, release-6 |
+| compute-clock skew | 0.7 ns max | 0.667 ns (top flops 0.667 ns, SRAMs 0.303 ns, each tile 0.246 ns) | flat script, release-6 |
+| static IR drop, tile | 1.5% | 0.261% (3.13 mV) | release-6 |
+| static IR drop, top | 1.5% | 0.276% (3.31 mV) | release-6 |
+| tile DRC, LVS | clean | clean, LVS passes | release-6 |
+| top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-6 |
+| spine net length | 1.3 x Manhattan | 45 of 1,328 connections over (worst 2.68, 51.8 um for 19.3 um); 214 in release-3 | release-6 |
+| one tile abstract for four instances | yes | passes | release-3 (release-6: not yet finished when this was written) |
+| power, workload | | tile 16.5 mW; top 133.2 mW with its four tiles | release-6 |
 
 ## What is closed and what is open
 
@@ -81,52 +86,44 @@ bars (top 93% and 95%, tile 100% and 90%); the tile's sign-off with the release
 bars; the flow from synthesis to GDS at both levels with scan, the tile's tree,
 the top's designed tree with its balance on the global routes and in the ECO,
 antenna repair, fill and the ECO stage; at the top, DRC, LVS, antenna, gate
-simulation, equivalence, crossings, grid, IR drop, power, electrical limits and
-hold; the set-word setup paths of release-2; the flat insertion cap, port-register
-window and skew; one `make signoff` from a clean checkout of one commit
-(release-3); the hand-off views (`make views`) and integration notes of release
+simulation, equivalence, crossings, grid, IR drop, power, electrical limits,
+setup and hold (release-6); flat timing in both modes at both corners; the flat
+insertion cap and skew; one `make signoff` from a clean checkout of one commit
+(release-6); the hand-off views (`make views`) and integration notes of release
 1.0; the project's floorplan check, SRAM-pin reset query, four-state reset
 simulation, scan flush of every chain and tile-abstract check.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where it has one:
 
-- Top setup in a release run: -0.499 ns in release-3, on the ingest's
-  read-modify-write, `u_ingest.g_sram[4].data_q[13]` into the data pins of
-  `u_sram4`. The route stage's hold repair left four delay cells (2.6 ns) on
-  the read register's paths, two at its output, and the ECO's balance then
-  added 0.40 ns in front of its read gate with no parasitics for its new
-  stages. The two-part ECO (4a871bd, 4ebe73c) limits the balance by setup
-  slack and extracts it before the repairs: +0.041 ns (top-route-28) and
-  +0.037 ns (top-route-29, the figure that signoff's slack check gives on
-  that build). The signoff row for the top's setup is taken out of
-  `signoff/pending` on that evidence; release-6 has to confirm it from one
-  clean run. Earlier attempts: top-route-7 to -27 (the run table).
+- Top clock slew at the typical corner: 154.25 ps against 150 ps at four
+  flops of the flagger engine 2's operand gate (release-6), at the far end of
+  one leaf net (`clkbuf_3_7_0_u_flagger.g_engine[2].u_engine.operand_clk`,
+  `sg13g2_buf_16`, 0.221 pF, 0.052 ns of slew at the buffer). The net comes
+  from the tree stage; the flow times and repairs the slow and fast corners
+  only, so it never saw the typical one. This is the only sign-off check that
+  the top fails. Not yet tried: a leaf-net slew limit in the tree stage, or
+  the tree's leaf nets checked and split at the typical corner in the ECO.
 - Port registers under their window: the corner turn's row registers at
-  4.336 ns (top-route-29) against the 4.4 ns floor. They share their branch
+  4.336 ns (release-6) against the 4.4 ns floor. They share their branch
   buffer with a stream-receiver register whose paths had 0.069 ns of setup
   slack, so the limited balance left that branch early. A twin buffer for
   such flops left them earlier still, since they are port registers
   themselves (top-route-30, not kept). Letting the trim pass delay a branch
-  with a port register under 4.45 ns, within its setup limits (committed
-  after 6e7583f), takes them to 4.423 ns, and then every check that was run
-  passes except the net length: signoff's slack check (+0.040 ns setup,
-  +0.026 ns hold), flat func timing at both corners, insertion and skew
-  (4.196 to 4.866 ns, 0.670 ns) (top-route-31). Release-6 does not have it.
+  with a port register under 4.45 ns, within its setup limits (1b370af, after
+  6e7583f), takes them to 4.423 ns, and then every check that was run passes
+  except the net length: signoff's slack check (+0.040 ns setup, +0.026 ns
+  hold), flat timing in both modes at both corners, insertion and skew
+  (4.196 to 4.866 ns, 0.670 ns) (top-route-31). No release run has it yet.
 - Spine net length: 45 of 1,328 connections over 1.3 times their Manhattan
-  length (top-route-29; 214 in release-3): 21 return connections through a
-  hold cell at the beam sum's early return registers, 20 feed connections
-  that the router took round and four others. The feed lag (0860f6b) and the hold repair on
-  extracted clock stages (156 ECO hold cells where release-3 had 2,663) took
-  out release-3's feed connections through hold cells.
-- The ECO's balance left a flagger group gate's flops late in release-3
-  (5.075 ns) and over the cap in top-route-26 (5.238 ns) and -28 (5.193 ns,
-  two stages that legalization put 60 and 76 um from their tap); the trim pass
-  of 4ebe73c takes them to 4.865 ns (top-route-29).
+  length (release-6; 214 in release-3): 21 return connections through one
+  route-stage hold cell at the beam sum's early return registers, placed 15
+  to 20 um beside the line from tile pin to register where the rows are
+  full, 20 feed connections that the router took round, and four others. The
+  feed lag (0860f6b) and the hold repair on extracted clock stages took out
+  release-3's feed connections through ECO hold cells.
 - Field channels: the gap beside the weight SRAM at 62% (127 of 206 tracks),
-  over the 60% of review R3.
-- Flat timing: func at slow missed setup by 0.499 ns in release-3; in
-  top-route-29 func passes at both corners (shift not run there).
-- The integration notes describe release 1.0's views, not release-3's.
+  over the 60% of review R3 (counted in release-3; the floorplan is unchanged).
+- The integration notes describe release 1.0's views, not release-6's.
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
   reset) and three top mutants (14, 15, 104). The bench asserts each reset
   between clock edges in mid-traffic and checks every output's reset value at
