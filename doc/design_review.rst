@@ -56,7 +56,8 @@ constraints.
        4.414 to 4.679 ns and a flat skew of 0.661 ns: it passes. Run
        top-route-29 (the two-part ECO, not a release run) meets hold at both
        corners (+0.046 ns at fast in signoff's slack check) with the SRAM clock
-       pins at 4.36 to 4.66 ns and a flat skew of 0.667 ns.
+       pins at 4.36 to 4.66 ns and a flat skew of 0.667 ns, and so does
+       release-6, which repeats its database.
    * - R3
      - With one central flagger and a set in one facing pair, about 527 wires
        cross the north corner-turn SRAM against 396 raw vertical tracks (133%).
@@ -193,7 +194,12 @@ constraints.
        port registers at 4.340 to 4.873 ns; after the balance's trim pass (run
        top-route-29) 4.198 to 4.865 ns, a skew of 0.667 ns, with the port
        registers at 4.336 to 4.760 ns, under the window by 0.064 ns at the
-       corner turn's row registers, whose branch the limit kept early: it fails.
+       corner turn's row registers, whose branch the limit kept early, and
+       release-6 measures the same: it fails. With the trim pass allowed to
+       delay a branch that holds a port register under 4.45 ns (run
+       top-route-31, not a release run) it measures 4.196 to 4.866 ns, a skew
+       of 0.670 ns, with the port registers at 4.423 to 4.760 ns: it passes
+       there, and no release run has it yet.
    * - S3
      - A framing error during channel 3 leaves channel 4's weights waiting, so the
        new frame's channel 0 beams use them.
