@@ -87,12 +87,12 @@ Own checks
    clock insertion           all sinks 4.198 to 4.865 ns, skew 0.667 ns; port registers 4.336 to 4.760 ns   FAIL
    net length                45 of 1,328 spine connections over 1.3 (worst 2.68)                           FAIL
    floorplan (both levels), reset X check (both), scan flush (both levels, every chain)                   PASS
+   SRAM reset query (both levels), tile abstract (573 items equal, 338 pins)                               PASS
 
 The port registers miss their window by 0.064 ns at the corner turn's row
 registers, as in run top-route-29; the change committed after 6e7583f (run
-top-route-31) takes them to 4.423 ns. The tile-abstract check and the SRAM
-reset query ran last; their lines are in ``build/signoff`` of the run and are
-quoted in the README.
+top-route-31) takes them to 4.423 ns. ``make signoff`` ends with exit 1 on
+these two own checks and the top's sign-off.
 
 After the run, the routed picture (``runs/release-6.png``) was drawn by
 ``flow/image.py`` with ``-rd kind=routed`` from this build's 7_final.def.

@@ -27,8 +27,9 @@ limits; it fails the clocks check on the clock slew at the typical corner,
 project's own checks, flat timing passes in both modes at both corners, the
 insertion cap and skew pass (4.198 to 4.865 ns, 0.667 ns), and the
 port-register window (from 4.336 ns, under 4.4 ns) and the spine net length
-(45 misses) fail; the floorplan check, the four-state reset simulation and
-the scan flush pass. The outline is 2,764.80 x 2,126.88 um (1.300:1), and the
+(45 misses) fail; the floorplan check, the four-state reset simulation, the
+scan flush of every chain, the SRAM reset query and the tile-abstract check
+pass. The outline is 2,764.80 x 2,126.88 um (1.300:1), and the
 RTL is the frozen RTL of commit d45628a.
 
 Against release-3 (commit 8330dd6, setup -0.499 ns) release-6 carries the
@@ -73,7 +74,7 @@ Figures are from run release-6 (commit 6e7583f) unless another run is named.
 | tile DRC, LVS | clean | clean, LVS passes | release-6 |
 | top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-6 |
 | spine net length | 1.3 x Manhattan | 45 of 1,328 connections over (worst 2.68, 51.8 um for 19.3 um); 214 in release-3 | release-6 |
-| one tile abstract for four instances | yes | passes | release-3 (release-6: not yet finished when this was written) |
+| one tile abstract for four instances | yes | passes | release-6 |
 | power, workload | | tile 16.5 mW; top 133.2 mW with its four tiles | release-6 |
 
 ## What is closed and what is open
