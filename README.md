@@ -47,6 +47,11 @@ passes, with setup +0.040 ns and hold +0.026 ns in signoff's slack check. No
 release run has it yet, and the typical-corner clock slew is not fixed in
 any commit.
 
+Release 1.0 (run release-1) is the hand-off that `doc/integration.rst`
+describes; release-6's views are built by the same `make views` and differ in
+the figures of `runs/release-6.rst`. The integration notes have not been
+brought to release-6's figures.
+
 ## Targets and results
 
 Figures are from run release-6 (commit 6e7583f) unless another run is named.
