@@ -471,3 +471,13 @@ A record of each run is beside this file.
      - 0
      - 0
      - 811,770 (top), 520,101 (tile)
+   * - `top-route-32 <top-route-32.rst>`_
+     - 6e7583f and a scratch script on release-6's 7_final
+     - top
+     - three clock leaf buffers moved to their flops, the changed nets routed again; signoff's clocks, slack and electrical checks pass
+     - +0.022
+     - 0
+     - +0.079, +0.046 (fast)
+     - 0
+     - not run
+     - not recorded

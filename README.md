@@ -107,8 +107,12 @@ Open, each with its figure in `signoff/pending` where it has one:
   `sg13g2_buf_16`, 0.221 pF, 0.052 ns of slew at the buffer). The net comes
   from the tree stage; the flow times and repairs the slow and fast corners
   only, so it never saw the typical one. This is the only sign-off check that
-  the top fails. Not yet tried: a leaf-net slew limit in the tree stage, or
-  the tree's leaf nets checked and split at the typical corner in the ECO.
+  the top fails. The net's buffer and two others stand 240 um from their
+  twelve flops; on release-6's routed top a scratch script that moves those
+  three buffers to their flops (run top-route-32) brings the worst clock slew
+  at the typical corner to 0.080 ns, and signoff's clocks, slack (+0.022 ns,
+  +0.046 ns) and electrical checks pass; splitting the nets instead made it
+  worse (0.175 ns). The flow does not have this yet.
 - Port registers under their window: the corner turn's row registers at
   4.336 ns (release-6) against the 4.4 ns floor. They share their branch
   buffer with a stream-receiver register whose paths had 0.069 ns of setup
