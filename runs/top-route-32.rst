@@ -2,8 +2,9 @@
 top-route-32: the clock leaf buffers that lie far from their flops
 =====================================================================
 
-Release-6's routed top (7_final of commit 6e7583f), edited by a scratch
-script that is not in the repository, at 8 threads: every flop whose clock
+Release-6's routed top (7_final of commit 6e7583f), edited at 8 threads by
+the script beside this record (``runs/top-route-32.tcl``, try 2; try 1 put a
+twin buffer in place of the move), which is not part of the flow: every flop whose clock
 pin has over 0.15 ns of slew at the slow corner is found, and the leaf buffer
 that drives it is changed; the changed nets are routed again
 (``global_route -start_incremental`` / ``-end_incremental``,
@@ -57,6 +58,6 @@ to 0.080 ns. Setup falls from +0.037 to +0.022 ns.
 
 What was not run: the sign-off's other checks (DRC, LVS and antenna among
 them) and the own checks on 7_2_split.
-The fix belongs in the flow, not in a scratch script: the tree stage, or the
+The fix belongs in the flow, not in a run's script: the tree stage, or the
 ECO as a scripted stage, should place each leaf buffer by its own loads. No
 commit has it yet.

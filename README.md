@@ -108,8 +108,8 @@ Open, each with its figure in `signoff/pending` where it has one:
   from the tree stage; the flow times and repairs the slow and fast corners
   only, so it never saw the typical one. This is the only sign-off check that
   the top fails. The net's buffer and two others stand 240 um from their
-  twelve flops; on release-6's routed top a scratch script that moves those
-  three buffers to their flops (run top-route-32) brings the worst clock slew
+  twelve flops; on release-6's routed top a script that moves those
+  three buffers to their flops (run top-route-32, `runs/top-route-32.tcl`) brings the worst clock slew
   at the typical corner to 0.080 ns, and signoff's clocks, slack (+0.022 ns,
   +0.046 ns) and electrical checks pass; splitting the nets instead made it
   worse (0.175 ns). The flow does not have this yet.
