@@ -105,10 +105,19 @@ module bfc_stream_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_valid <= 1'b0;
+    end else begin
+      set_valid <= take;
+    end
+  end
+
+  // The weight SRAM command is formed from these two, so they are cleared
+  // synchronously. An asynchronous clear could change the command between
+  // edges when rst_n falls and turn a weight write into a write of another word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       config_valid <= 1'b0;
       restart <= 1'b0;
     end else begin
-      set_valid <= take;
       config_valid <= s_axis_tvalid & s_axis_tuser;
       restart <= framing_error;
     end

@@ -93,6 +93,25 @@ module bfc_vis_norm
     end
   end
 
+  // RESTART MARK
+  // A restart marks the first block whose sample 63 reaches the feed after it.
+  // The mark is therefore bound to the block at its last sample, one cycle
+  // after the feed, and not at the window swap, which comes I - 1 cycles later.
+  logic       restart_pending;
+  logic       restart_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b0;
+      restart_lost <= 1'b0;
+    end else if (last_seen) begin
+      restart_pending <= restart_seen;
+      restart_lost <= restart_pending;
+    end else if (restart_seen) begin
+      restart_pending <= 1'b1;
+    end
+  end
+
   // REQUEST SCHEDULE
   logic       pending;                  // block has requests left
   logic       open;                     // block has issued beat 0
@@ -167,9 +186,9 @@ module bfc_vis_norm
         pending <= 1'b1;
         open <= 1'b0;
         cut_pending <= (cut_pending & !issue_cut) | open_after;
-        block_lost <= lost_next | pending_after;
+        block_lost <= lost_next | restart_lost | pending_after;
         block_channel <= last_channel;
-        lost_next <= restart_seen;
+        lost_next <= 1'b0;
         tile <= '0;
         product <= '0;
       end else begin
@@ -181,9 +200,6 @@ module bfc_vis_norm
           open_channel <= fifo_channel;
         end else if (issue_cut) begin
           cut_pending <= 1'b0;
-        end
-        if (restart_seen) begin
-          lost_next <= 1'b1;
         end
       end
     end

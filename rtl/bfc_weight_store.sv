@@ -43,7 +43,9 @@ module bfc_weight_store (
   assign fetch_start = set_valid & (set_number[5:0] == 6'd0);
   assign fetch_read = fetch_active & (fetch_delay == 2'd0) & ~weight_write & ~restart;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The fetch state forms the SRAM command, so it is cleared synchronously like
+  // the command registers, and a reset gives the whole access or none.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_delay <= 2'd0;
@@ -69,7 +71,7 @@ module bfc_weight_store (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_bank <= 1'b0;
     end else if (fetch_start && set_number[8:6] == 3'd7) begin
