@@ -122,9 +122,15 @@ constraints.
        the macro's hold window during a weight write.
      - serious
      - SRAM interface registers have no asynchronous reset; their enables are
-       cleared synchronously from the synchronized reset.
+       cleared synchronously from the synchronized reset. No signal that forms
+       the weight SRAM's command changes between clock edges when a reset falls,
+       so a reset gives the whole weight write or none. The rule is applied to
+       the weight SRAM, the one SRAM whose contents must survive a reset.
      - A netlist query in the flow that no flop driving an SRAM pin has a reset
-       pin on the reset net; testbench reset during weight writes.
+       pin on the reset net; testbench reset during weight writes. The SRAM
+       reset query also checks the weight SRAM's command cone and fails when an
+       asynchronously cleared register reaches its address, data, enable or
+       write-enable register or the enable of its write-data clock gate.
    * - R9
      - At I = 3 the ingest read-modify-write fills every cycle, so an extra stage
        would put the write on the next read's edge.

@@ -110,8 +110,8 @@ n mod 8 /= 7                    the set counts as the ``tlast`` that ends the hu
 set without ``tlast`` and       framing error: the set is dropped and a restart is made;
 n mod 8 = 7                     the hunt waits for the next ``tlast``
 set less than I cycles after    framing error: the set is dropped and a restart is made;
-the previous set                the hunt waits for the next ``tlast``, which may be on any
-                                later set
+the previous set, with or       the hunt waits for the next ``tlast``, which may be on any
+without ``tlast``               later set
 configuration beat              passed to ``bfc_config`` in every state; no effect on framing
 beat while the compute          dropped
 domain is in reset
@@ -127,16 +127,18 @@ a restart. The tiles drop their partial channel (the next ``feed_first``
 restarts their accumulators). The weight store's fetch schedule follows the set
 counter, so it restarts with it (core specification, section Weights).
 
-The beam stream and the visibility stream are not reset. A visibility block
-already being drained completes, the next block carries the *lost* mark, and
-the next beam set to leave is channel 0, sample 0 of a frame, with
-``m_axis_beam_tuser`` high. A restart never affects the configuration
+The beam stream and the visibility stream are not reset. A block whose sample
+63 was on the feed by that edge is drained whole, and the first block whose
+sample 63 reaches the feed after it carries the *lost* mark. After the beam sets
+already launched, the next beam set to leave is channel 0, sample 0 of a frame,
+with ``m_axis_beam_tuser`` high. A restart never affects the configuration
 registers or the weight SRAM contents.
 
 The interval is measured between consecutive sample-set beats at the port in
 every state, dropped sets included, so a set less than I cycles after a dropped
-set is also early. An early set during the hunt makes another restart and does
-not end the hunt, even when it carries ``tlast``.
+set is also early. Sets dropped while the compute domain is in reset do not
+count. An early set during the hunt makes another restart and does not end the
+hunt, even when it carries ``tlast``.
 
 Without a restart the first frame after a reset produces no reads either, so
 the first beam set leaves during the second frame.
@@ -162,8 +164,10 @@ is 0. For a beat taken at the input register by edge k, new thresholds and a
 new bank select are in force from edge k + 1 and a weight write reaches the SRAM
 at edge k + 2. The flagger takes the thresholds once per sub-block, when set 248
 or 504 is taken, and uses them for all tests of that sub-block. A bank select
-counts for the fetch at set 448 if it is taken before that set. The weight SRAM contents are undefined after power-up and are not
-changed by a reset.
+counts for the fetch at set 448 if it is taken before that set. The weight SRAM
+contents are undefined after power-up and are not changed by a reset. A weight
+write taken by edge k is made if ``rst_n`` falls after edge k + 1 and dropped if
+it falls before, and no other word changes.
 
 A weight word holds the four complex weights of one beam of one tile: input
 slot j (0 to 3, the tile's own inputs 4t + j) in bits [16j+15:16j], the real
@@ -236,13 +240,13 @@ Each channel gives one block of 68 beats. Beat j holds visibility 2j in
 =========  =========================================================================
 tuser bit  meaning
 =========  =========================================================================
-0          *start*: beat 0 of a block
+0          *start*: beat 0 of a block, low on every other beat
 3:1        channel of the block, on every beat
 4          *cut*: this beat closes a block that could not be completed; its data
            are zero and it carries ``tlast``
 5          *lost*: on beat 0 of a block, visibilities were lost since the last
            complete block (a cut block, a reset of either domain including power-up,
-           or a restart)
+           or a restart), low on every other beat
 =========  =========================================================================
 
 Drain timing and overflow

@@ -93,6 +93,16 @@ enables) have no asynchronous reset. Their enables are cleared synchronously
 from the synchronized reset, so that a reset never changes an SRAM input inside
 its hold window.
 
+The weight SRAM is the one SRAM whose contents must survive a reset. No signal
+that forms the weight SRAM's command changes between clock edges when a reset
+falls, so a reset gives the whole access or none. Its address, data, enable and
+write-enable registers, the enable of its write-data clock gate and every
+register that feeds them are cleared synchronously or have no reset. The command
+registers of the ingest and corner-turn SRAMs are cleared synchronously too, but
+their address and enable logic is fed by the set counter and other registers
+with an asynchronous reset. A reset discards the contents of those SRAMs, so
+this rule is applied to the weight SRAM only.
+
 Interface
 =========
 
@@ -370,11 +380,13 @@ channel (c+1) mod 8 and sends word (t, b) to tile t with its own
 64(c+1) on (set 0 of the next frame for channel 0), at least 48 sets after its
 fetch has ended.
 
-For set 64c taken at edge a, the first word is read at edge a + 5 and is on
-``weight_data`` in cycle a + 6. The same set carries ``feed_first`` of channel
-c, which the tile takes at edge a + 5. The active set copies the pending set at
-that edge, and the new words reach the pending set at edge a + 8, so they never
-reach it before channel c has taken it.
+For set 64c taken at edge a, the first word is read at edge a + 5 at the
+earliest, and a word read at edge e is on ``weight_data`` in cycle e + 1. The 16
+words are read in order, {tile, beam}, at the first 16 edges from a + 5 at which
+no write reaches the SRAM. The same set carries ``feed_first`` of channel c,
+which the tile takes at edge a + 5. The active set copies the pending set at
+that edge, and the new words reach the pending set at edge a + 8 at the
+earliest, so they never reach it before channel c has taken it.
 The fetch of channel 0, at set 448, first latches the bank select, and that
 bank serves all eight channels of the next frame.
 
@@ -408,7 +420,7 @@ s(n) = ceil(log2 n) (s(1) = 0) and R(n) = round(2^(16 + s(n)) / n), which lies i
 a 16-bit signed value with 8 fraction bits. A count of zero gives zero. No
 17-bit table divides exactly, so the table defines the result, not V/n. For
 example an auto of 7 + 7j on 53 valid samples gives V = 5194, and
-5194 x 79138 / 2^14 = 25088.02, so out = 25088 (98.0). The results never
+5194 x 79138 / 2^14 = 25088.06, so out = 25088 (98.0). The results never
 exceed 98 in magnitude, so no saturation is needed.
 
    =====  ===  ======  =====  ===  ======  =====  ===  ======  =====  ===  ======
