@@ -438,18 +438,12 @@ class Model:
 
     def restart(self, edge, kind):
         self.restarts.append((edge, kind))
-        self.lost_events.append(edge)
 
-        # feeds launched by this edge go on, later ones are cancelled
+        # Feeds launched by this edge go on and later ones are cancelled. A block
+        # whose sample 63 was launched by this edge drains whole.
         self.cancelled += [beam for beam in self.beams if beam.feed_edge > edge]
         self.beams = [beam for beam in self.beams if beam.feed_edge <= edge]
         self.blocks = [block for block in self.blocks if block.feed_cycle <= edge]
-
-        # whether a complete channel not yet draining still drains is left open
-        for block in self.blocks:
-            if block.feed_cycle <= edge <= block.start + DRAIN_OPEN_LATEST:
-                raise OrderFree(f"restart at edge {edge} between sample 63 of channel {block.channel} "
-                                f"and its drain")
         self.restart_state()
 
     # beats
@@ -672,11 +666,19 @@ class Model:
             if block.start + DRAIN_CLOSE_LATEST > end:
                 raise ModelError(f"block of channel {block.channel} still draining at the end")
 
+        # A restart marks the first block whose sample 63 reaches the feed after its
+        # edge. Resets and cut blocks mark the first block that starts after them.
+        restart_marks = set()
+        for edge, _ in self.restarts:
+            later = [seq for seq, block in enumerate(self.blocks) if block.feed_cycle > edge]
+            if later:
+                restart_marks.add(later[0])
+
         previous_cut = False
         previous_start = None
         for seq, block in enumerate(self.blocks):
             block.seq = seq
-            lost = previous_cut or previous_start is None
+            lost = previous_cut or previous_start is None or seq in restart_marks
             for event in self.lost_events:
                 if (previous_start is None or event > previous_start) and event < block.start:
                     lost = True

@@ -272,6 +272,47 @@ class Stream(unittest.TestCase):
         self.assertEqual([beam.n for beam in result.cancelled], [99])
         self.assertEqual(result.restarts, [(cycle + 1, "tlast")])
 
+    def test_restart_marks_first_block_fed_after_it(self):
+        zero = [(0, 0)] * 16
+        for mac_units in (8, 10):
+            interval = model.set_interval(mac_units)
+            for offset in range(-1, interval + 2):
+                stimulus = model.Stimulus(mac_units)
+                stimulus.resets.append((0, 4))
+                cycle = 6
+                stimulus.sample_set(cycle, zero, last=True)
+                for n in range(1024):
+                    cycle += interval
+                    stimulus.sample_set(cycle, zero, last=n % 8 == 7)
+
+                # set 511 is taken at edge a and its sample 63 is on the feed at a + 4
+                taken = cycle + 1
+                k63 = taken + model.FEED_DELAY
+                restart = k63 + offset
+                stimulus.sample_set(restart - 1, zero, last=True)
+                cycle = restart - 1
+
+                # only a tlast in time ends the hunt after an early set
+                if restart - taken < interval:
+                    cycle += interval
+                    stimulus.sample_set(cycle, zero, last=True)
+                for n in range(512 + 64):
+                    cycle += interval
+                    stimulus.sample_set(cycle, zero, last=n % 8 == 7)
+                stimulus.end = cycle + 400
+                result = model.Model(mac_units).run(stimulus)
+
+                where = (mac_units, offset)
+                self.assertEqual(result.restarts[0][0], restart, where)
+                kept = offset >= 0
+                channels = [(block.channel, block.lost) for block in result.blocks]
+                expected = [(0, True)] + [(c, False) for c in range(1, 7)]
+                expected += [(7, False)] if kept else []
+                self.assertEqual(channels, expected + [(0, True)], where)
+                if kept:
+                    self.assertEqual(result.blocks[7].feed_cycle, k63, where)
+                self.assertGreater(result.blocks[-1].feed_cycle, restart, where)
+
     def test_reset_splits_beam_set(self):
         stimulus, _, _, first = two_frames(random.Random(16))
         beat_one = first + 4 * (512 + 10) + 12
