@@ -907,6 +907,86 @@ def case_framing(mac_units=MAC_UNITS, root=CASES):
     return case
 
 
+def case_restart_last_sample(mac_units=MAC_UNITS, root=CASES):
+    interval = model.set_interval(mac_units)
+    case = Case("restart_last_sample", 112, [
+        "A restart at each edge from k63 - 1 to k63 + I + 1, where k63 is the cycle in which",
+        "channel 7's sample 63 is on the feed, with TREADY high. Below k63 + I the restart is an",
+        "early set 0, an early set 1 after set 0 in time, or set 0 with tlast in time. From",
+        "k63 + I on it is set 0 with tlast. A block whose sample 63 was on the feed by the",
+        "restart's edge drains whole without lost. The first block whose sample 63 reaches the",
+        "feed after that edge carries lost. The first restart comes in the third frame after",
+        "the hunt, each later one in the second frame after the hunt that the one before starts."],
+        mac_units, root)
+    rng = case.rng
+    case.write_bank(random_weights(rng, banks=(0,)), 0)
+    case.config(model.config_thresholds(0x0333, 0x1800))
+    case.sync()
+
+    offsets = list(range(-1, interval + 2))
+    kinds = []
+    edges = []
+    second_sets = []
+    case.put_frame(mixed_frame(rng, tone=0.05, spiky=0.05))
+    for offset in offsets:
+        case.put_frame(mixed_frame(rng, tone=0.05, spiky=0.05))
+        cycles = case.put_frame(mixed_frame(rng, tone=0.05, spiky=0.05))
+
+        # set 511 is taken at edge a and its read is on the feed at a + 4
+        taken = cycles[511] + 1
+        edge = taken + model.FEED_DELAY + offset
+        edges.append(edge)
+        junk = [normal_sample(rng) for _ in range(16)]
+        if edge - taken < interval:
+            # early set 0
+            case.stimulus.sample_set(edge - 1, junk, last=False)
+            kinds.append("early")
+        elif interval < edge - taken < 2 * interval:
+            # set 0 in time, early set 1
+            case.stimulus.sample_set(taken + interval - 1, junk, last=False)
+            case.stimulus.sample_set(edge - 1, junk, last=False)
+            kinds.append("early")
+            second_sets.append(offset)
+        else:
+            # set 0 with tlast, which also ends the hunt
+            case.stimulus.sample_set(edge - 1, junk, last=True)
+            kinds.append("tlast")
+        case.cycle = edge - 1 + interval
+
+        # only a tlast in time ends the hunt after an early set
+        if kinds[-1] == "early":
+            case.sync()
+    case.put_frame(mixed_frame(rng, tone=0.05, spiky=0.05))
+    case.put_frame(mixed_frame(rng, tone=0.05, spiky=0.05), stop=200)
+    result = case.run()
+
+    require(result.restarts == list(zip(edges, kinds)), f"restart_last_sample restarts {result.restarts}")
+    blocks = iter(result.blocks)
+    first = [(block.channel, block.lost) for block in itertools.islice(blocks, 8)]
+    require(first == [(channel, channel == 0) for channel in range(8)], f"restart_last_sample first frame {first}")
+    for number, (offset, edge) in enumerate(zip(offsets, edges)):
+        kept = offset >= 0
+        channels = []
+        for channel in range(8 if kept else 7):
+            block = next(blocks)
+            channels.append((block.channel, block.lost))
+            if channel == 7:
+                require(block.feed_cycle == edge - offset, f"restart_last_sample k63 at offset {offset}")
+        expected = [(channel, channel == 0 and number > 0) for channel in range(8 if kept else 7)]
+        require(channels == expected, f"restart_last_sample blocks before offset {offset}: {channels}")
+    tail = [(block.channel, block.lost, block.feed_cycle > edges[-1]) for block in blocks]
+    require(tail == [(0, True, True), (1, False, True), (2, False, True)], f"restart_last_sample tail {tail}")
+
+    # only a restart before k63 cancels sample 63, and an early set 1 cancels set 0
+    cancelled = [beam.n for beam in result.cancelled]
+    require(cancelled == [511] + [0] * len(second_sets), f"restart_last_sample cancelled {cancelled}")
+    return case
+
+
+def case_restart_last_sample_interval3():
+    return case_restart_last_sample(10, CASES_INTERVAL3)
+
+
 def case_backpressure():
     case = Case("backpressure", 108, [
         "TREADY low for about four block times: the FIFO fills, blocks are cut and the next",
@@ -1294,7 +1374,8 @@ def case_arithmetic():
 
 CASE_BUILDERS = [case_workload, case_reset_compute, case_reset_fabric, case_reset_compute_held_beat,
                  case_config, case_flagging, case_framing, case_backpressure, case_arithmetic,
-                 case_reset_weights, case_reset_midtraffic, case_flag_deadline, case_framing_interval3]
+                 case_reset_weights, case_reset_midtraffic, case_flag_deadline, case_framing_interval3,
+                 case_restart_last_sample, case_restart_last_sample_interval3]
 
 
 def main():
