@@ -70,7 +70,8 @@
       "+case=backpressure",
       "+case=arithmetic",
       "+case=reset_weights",
-      "+case=reset_midtraffic"
+      "+case=reset_midtraffic",
+      "+case=restart_last_sample"
     ],
     "timescale": "1ns/1ps"
   },
