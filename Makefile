@@ -200,8 +200,9 @@ clean-top:
 FORCE:
 
 # OWN CHECKS
-# Four-state reset simulation, reset pins of the flops that drive SRAM inputs, and scan chain flush
-.PHONY: check-reset-sim check-sram-reset check-scan-flush
+# Four-state reset simulation, reset pins of the flops that drive SRAM inputs, resets that reach the weight
+# SRAM command, and scan chain flush
+.PHONY: check-reset-sim check-sram-reset check-weight-sram-reset check-scan-flush
 
 check-reset-sim: build/bfc_top/1_synth.v build/bfc_tile/1_synth.v
 	scripts/reset_sim.sh rtl
@@ -211,6 +212,11 @@ check-sram-reset: build/bfc_top/1_synth.v $(TILE_VIEWS)
 	LEVEL=bfc_top DESIGN=build/bfc_top/1_synth.v $(OPENROAD) scripts/sram_reset_query.tcl
 	if [ -f build/bfc_top/3_place.odb ]; then \
 	  LEVEL=bfc_top DESIGN=build/bfc_top/3_place.odb $(OPENROAD) scripts/sram_reset_query.tcl; fi
+
+check-weight-sram-reset: build/bfc_top/1_synth.v
+	DESIGN=build/bfc_top/1_synth.v $(STA) scripts/weight_sram_reset.tcl
+	if [ -f build/bfc_top/3_place.odb ]; then \
+	  DESIGN=build/bfc_top/3_place.odb $(OPENROAD) scripts/weight_sram_reset.tcl; fi
 
 check-scan-flush: build/bfc_tile/3_place.odb build/bfc_top/3_place.odb
 	scripts/scan_flush.sh bfc_tile
