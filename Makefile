@@ -120,13 +120,19 @@ $(eval $(call stage,bfc_top,final,6_final.gds, $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/5_route.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))
 
-# ECO on the routed top, in two parts: the clock balance, routed and extracted as 6_2_balance and trimmed
+# ECO on the routed top: the leaf buffers that lie far from their flops moved, routed and extracted as
+# 6_0_leaf, then in two parts: the clock balance, routed and extracted as 6_2_balance and trimmed
 # on those parasitics as 6_4_trim, then slew,
 # setup and hold repaired on its parasitics, the changed nets routed again, and the level finished once
 # more as 7_final
+$(eval $(call stage,bfc_top,eco_leaf,6_0_leaf_move.odb, $(OPENROAD) flow/eco_leaf.tcl, \
+  flow/eco_leaf.tcl flow/eco_procs.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_final.gds $(TILE_VIEWS)))
+$(eval $(call stage,bfc_top,eco_leaf_final,6_0_leaf.gds, FINISH_IN=6_0_leaf_move FINISH_OUT=6_0_leaf $(OPENROAD) flow/finish.tcl, \
+  flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_0_leaf_move.odb \
+  $(TILE_VIEWS) build/bfc_tile/6_final.gds))
 $(eval $(call stage,bfc_top,eco_clock,6_1_balance.odb, $(OPENROAD) flow/eco_clock.tcl, \
   flow/eco_clock.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/clock_procs.tcl $(TOP_FLOW) $(TOP_SDC) \
-  build/bfc_top/6_final.gds $(TILE_VIEWS)))
+  build/bfc_top/6_0_leaf.gds $(TILE_VIEWS)))
 $(eval $(call stage,bfc_top,eco_clock_final,6_2_balance.gds, FINISH_IN=6_1_balance FINISH_OUT=6_2_balance $(OPENROAD) flow/finish.tcl, \
   flow/finish.tcl flow/stream.py flow/clock_report.tcl $(TOP_FLOW) $(TOP_SDC) build/bfc_top/6_1_balance.odb \
   $(TILE_VIEWS) build/bfc_tile/6_final.gds))

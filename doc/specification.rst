@@ -833,6 +833,17 @@ tiles, which are taken off the clock first:
   4.427 ns (run top-route-31). Giving the registers that hold a branch back a
   twin buffer of their own instead left them earlier still (4.293 ns, run
   top-route-30), since they are port registers themselves.
+- Ahead of the ECO's balance, a leaf buffer that drives a flop clock pin with
+  over 0.15 ns of slew at the slow corner is moved to the centroid of its
+  loads, and the level is routed and extracted again (``6_0_leaf``). The tree
+  stage can leave a leaf buffer beside the rest of its gate's tree: three leaf
+  buffers of the flagger engine 2's operand gate stood 240 um from their
+  twelve flops, whose clock slew was 0.196 ns at the slow corner and 0.154 ns
+  at the typical one, over the 150 ps limit (release-6). Moved, the long wire
+  is the buffer's input, and the worst clock slew at the typical corner falls
+  to 0.080 ns (run top-route-32). The flow does not time the typical corner.
+  Its slews there were 0.79 times those at the slow corner, so the 0.15 ns
+  threshold stands for about 0.12 ns at the typical corner.
 
 The SRAMs keep their lead for hold at their data inputs. Every data and address
 pin with at least 2 ns of setup slack has its own hold delay cell, but the

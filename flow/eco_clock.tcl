@@ -8,12 +8,12 @@ source flow/eco_procs.tcl
 # with the repairs, the balance's delayed branches came out up to 0.2 ns later than the repairs had seen
 # (run top-route-26), and its stages in front of an ingest read gate cost 0.4 ns of setup that the repairs
 # never saw (release-3).
-# It runs twice. The first pass (6_final to 6_1_balance) moves branches both ways. Its new stages are
+# It runs twice. The first pass (6_0_leaf, the routed level after flow/eco_leaf.tcl, to 6_1_balance) moves branches both ways. Its new stages are
 # measured before their nets have parasitics, and some came out far later than measured: a flagger group
 # gate's two stages took 0.79 ns once routed (run top-route-28, its flops at 5.193 ns, over the 5.1 ns cap).
 # The second pass (BALANCE_ADD=0, 6_2_balance to 6_3_trim) reads the first's extraction and only takes
 # stages out or swaps them for faster ones.
-set input 6_final
+set input 6_0_leaf
 set output 6_1_balance
 if {[info exists ::env(BALANCE_IN)]} { set input $::env(BALANCE_IN) }
 if {[info exists ::env(BALANCE_OUT)]} { set output $::env(BALANCE_OUT) }
