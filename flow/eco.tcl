@@ -119,6 +119,74 @@ if {$driver_buffers} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint {*}$sizing_only
 }
 
+# LEGALIZATION OF THE BUFFERS AND SIZES
+# A driver buffer works only beside its driver. Where the rows there were full, legalization put it up to
+# A resized cell is free to move in legalization, and where the rows beside it were full it went far: in
+# run release-7 two ingest registers between an SRAM's data output and another SRAM's data input, sized up
+# by the setup repair, went 300 and 230 um away, their buffers stayed beside the loads, and the registers
+# drove the whole wire. Those paths had met by 0.038 ns before this stage and missed by up to 0.749 ns
+# after it, and the SRAM outputs that fed them went over their capacitance limit (179 fF against 64).
+# So the sizes and the buffers are legalized here, before the hold cells: a resized cell moved over
+# 20 um gets its old master and place back, and a driver buffer then over 100 um from its driver is
+# taken out again, its driver back on the original net with its routed wire.
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] - ax ay
+  lassign [$b getAvgXY] - bx by
+  ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+legalize_changed $placed
+set reverted 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] location master
+  if {[$inst getLocation] eq $location} continue
+  incr moved
+  lassign $location x y
+  lassign [$inst getLocation] nx ny
+  set distance [ord::dbu_to_microns [expr {abs($nx - $x) + abs($ny - $y)}]]
+  puts [format "%s moved %.1f um (%s, was %s)" $name $distance [[$inst getMaster] getName] $master]
+  if {$distance <= 20.0} continue
+  set db [ord::get_db]
+  $inst swapMaster [$db findMaster $master]
+  $inst setLocation $x $y
+  incr reverted
+}
+puts "Existing cells moved by legalization: $moved, of which $reverted over 20 um got their old master and place back"
+if {$reverted} { legalize_changed $placed }
+# insert_buffer makes each name unique with a suffix of its own, so the buffers are the new cells named
+# eco_drive_*
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match eco_drive_* [$inst getName]] && ![dict exists $placed [$inst getName]]} { lappend buffers $inst }
+}
+if {[llength $buffers] != $driver_buffers} { error "[llength $buffers] driver buffers found, $driver_buffers inserted" }
+set undone 0
+foreach buffer $buffers {
+  set input [$buffer findITerm A]
+  set output [$buffer findITerm X]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  set driver [$in_net getFirstOutput]
+  if {$driver eq "NULL" || $out_net eq "NULL"} { error "driver buffer [$buffer getName] is not connected" }
+  set distance [pin_distance $driver $input]
+  puts [format "%s on %s: %.1f um from its driver %s/%s" [$buffer getName] [$out_net getName] $distance \
+    [[$driver getInst] getName] [[$driver getMTerm] getName]]
+  if {$distance <= 100.0} continue
+  $driver disconnect
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $in_net
+  $driver connect $out_net
+  incr undone
+}
+puts "Driver buffers taken out again, over 100 um from their drivers: $undone"
+
+set placed [cell_places]
+
 # HOLD
 # repair_timing -hold put one of its delay cells on the trunk of a fanout tree, where it took over 1 mm of
 # wire and cost 1.9 ns of setup that it could not see, since a new net has no parasitics here (run
@@ -131,7 +199,7 @@ if {$driver_buffers} {
 # every path is repaired to the same margin.
 endpoint_hold_cells $hold_margin 4 eco_hold
 
-# Only new and resized cells move in legalization
+# Only the hold cells move in this legalization
 legalize_changed $placed
 check_placement -verbose
 
