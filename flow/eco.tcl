@@ -135,6 +135,11 @@ proc pin_distance {a b} {
   ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# A cell's orientation follows its row, so a cell put back in its old row takes its old orientation too
+# (in run release-9 the cells put back kept the flipped orientation of the row legalization had found,
+# and their power pins met the wrong rails: 98 pins cut off the grid and a short from VDD to VSS)
+set orients {}
+foreach inst [$block getInsts] { dict set orients [$inst getName] [$inst getOrient] }
 legalize_changed $placed
 set reverted 0
 set moved 0
@@ -151,6 +156,7 @@ foreach inst [$block getInsts] {
   if {$distance <= 20.0} continue
   set db [ord::get_db]
   $inst swapMaster [$db findMaster $master]
+  $inst setOrient [dict get $orients $name]
   $inst setLocation $x $y
   incr reverted
 }
