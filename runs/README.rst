@@ -481,3 +481,33 @@ A record of each run is beside this file.
      - 0
      - not run
      - not recorded
+   * - `release-7 <release-7.rst>`_
+     - a693761
+     - both
+     - make signoff from one commit, RTL of 88e6ca7: tile PASS, top FAIL on slack, electrical and record (ECO-moved ingest registers)
+     - -0.749 (top), +0.107 (tile)
+     - -1.361 (top)
+     - +0.033 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 810,730 (top), 520,101 (tile)
+   * - `release-8 <release-7.rst>`_
+     - a693761
+     - both
+     - make signoff from one commit on another machine: the same figures as release-7
+     - -0.749 (top), +0.107 (tile)
+     - -1.361 (top)
+     - +0.033 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 810,730 (top), 520,101 (tile)
+   * - `release-9 <release-9.rst>`_
+     - 3b6d627 on release-8's build (ECO, final and views rerun)
+     - top
+     - resized cells moved over 20 um put back, far driver buffers taken out; slack, electrical, clocks pass; grid, routing, IR fail (orientation of the cells put back)
+     - +0.072
+     - 0
+     - +0.031 (fast)
+     - 0
+     - not reported (stopped)
+     - 810,530

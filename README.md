@@ -8,53 +8,53 @@ place, and forms four beams and the full correlation matrix of every channel.
 The top `bfc_top` holds the 13 SRAMs, ingest, flagger, corner turn and output
 logic; the partition `bfc_tile` is hardened once and placed four times.
 
-![Routed top](runs/release-6.png)
+![Routed top](runs/release-9.png)
 
-*Routed top of run release-6: the SRAM column on the west with the vertical
+*Routed top of run release-9: the SRAM column on the west with the vertical
 band along its edge (Metal4) and the gap beside the tiles, the four tiles and
 the spine between the tile rows (Metal5). Drawn by `flow/image.py` with
 `-rd kind=routed` from 7_final.def.*
 
-Run release-6 is one `make signoff` from a clean checkout of commit 6e7583f
-with an empty build, from start to end with no change to the checkout, and the
-block is **not signed off**. The tile passes its sign-off with the release
-bars (SIGNOFF PASS, 29 checks), with the same figures as release-2 and
-release-3. The top passes 30 checks, setup (+0.037 ns) and hold (+0.046 ns)
-among them for the first time in a release run, with DRC, LVS, antenna, gate
-simulation, equivalence, crossings, grid, IR drop, power and the electrical
-limits; it fails the clocks check on the clock slew at the typical corner,
-154 ps against 150 ps at four flops of one leaf net of the tree. Of the
-project's own checks, flat timing passes in both modes at both corners, the
-insertion cap and skew pass (4.198 to 4.865 ns, 0.667 ns), and the
-port-register window (from 4.336 ns, under 4.4 ns) and the spine net length
-(45 misses) fail; the floorplan check, the four-state reset simulation, the
-scan flush of every chain, the SRAM reset query and the tile-abstract check
-pass. The outline is 2,764.80 x 2,126.88 um (1.300:1), and the
-RTL is the frozen RTL of commit d45628a.
+The block is **not signed off**. The RTL is that of commit 88e6ca7 (the
+restart's *lost* mark taken at a channel's sample 63, and the weight SRAM's
+command signals cleared synchronously). Release-7 and release-8 are two
+`make signoff` runs of commit a693761 from a clean checkout and an empty
+build, on two machines, with the same figures to the last digit
+(`runs/release-7.rst`). The tile passes its sign-off with the release bars
+(SIGNOFF PASS, 29 checks; setup +0.107 ns, hold +0.088 ns, 16.47 mW). The top
+passes 28 checks, clocks among them (the typical-corner clock slew of
+release-6 is gone), and fails slack (setup -0.749 ns at five endpoints,
+ingest registers into another SRAM's data inputs), electrical (two SRAM
+outputs over their capacitance limit, 179.4 fF and 66.97 fF against 64 fF)
+and record (the setup slack). Of the project's own checks, the insertion
+check passes with the port registers at 4.588 to 4.731 ns, flat timing fails
+in func at the slow corner on the same -0.749 ns path and passes in the other
+three views, the spine net length has 34 misses, and the floorplan check, the
+four-state reset simulation, the scan flush, the SRAM reset query, the weight
+SRAM reset query and the tile-abstract check pass.
 
-Against release-3 (commit 8330dd6, setup -0.499 ns) release-6 carries the
-feed gate's 0.1 ns lag (0860f6b) and the two-part ECO (4a871bd, 4ebe73c). The
-ECO's clock balance moves a branch no further than the setup slack of the
-paths its sinks launch or take, less 0.2 ns; it is routed and extracted,
-trimmed once on that extraction, and extracted again before the ECO's
-repairs, which then see every clock net's parasitics. Its hold cells fell
-from 2,663 to 156.
-
-After release-6, commit 1b370af lets the trim pass delay a branch with a port
-register under 4.45 ns: on the same routed top (run top-route-31, not a
-release run) the port registers start at 4.423 ns and the insertion check
-passes, with setup +0.040 ns and hold +0.026 ns in signoff's slack check. No
-release run has it yet, and the typical-corner clock slew is not fixed in
-any commit.
+The setup and capacitance misses come from the top's ECO: its setup repair
+sized three ingest registers up and legalization moved them 220 to 339 um
+from their places, away from the buffers put beside them. Commit 3b6d627
+puts a resized cell that legalization moved over 20 um back in its old place
+with its old master and takes out a driver buffer left over 100 um from its
+driver. Run release-9 reran only the ECO stage and the views on release-8's
+build with it (not a clean `make signoff`, `runs/release-9.rst`): the top's
+slack (setup +0.072 ns, hold +0.031 ns), electrical and clocks checks pass,
+but 18 cells put back kept the orientation of the rows legalization had
+found, and the grid (98 pins cut off), routing (one VDD-to-VSS short on
+Metal1) and IR checks fail. Commit 05ae6d7 restores the orientation; no
+finished run has it at the commit of this README.
 
 Release 1.0 (run release-1) is the hand-off that `doc/integration.rst`
-describes; release-6's views are built by the same `make views` and differ in
-the figures of `runs/release-6.rst`. The integration notes have not been
-brought to release-6's figures.
+describes; later releases' views are built by the same `make views` and
+differ in the figures of their run records. The integration notes have not
+been brought to the later figures.
 
 ## Targets and results
 
-Figures are from run release-6 (commit 6e7583f) unless another run is named.
+Figures are from run release-6 (commit 6e7583f, frozen RTL of d45628a) unless another run is named; the
+paragraphs above give release-8's and release-9's, which have the RTL of 88e6ca7.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -93,49 +93,37 @@ bars; the flow from synthesis to GDS at both levels with scan, the tile's tree,
 the top's designed tree with its balance on the global routes and in the ECO,
 antenna repair, fill and the ECO stage; at the top, DRC, LVS, antenna, gate
 simulation, equivalence, crossings, grid, IR drop, power, electrical limits,
-setup and hold (release-6); flat timing in both modes at both corners; the flat
-insertion cap and skew; one `make signoff` from a clean checkout of one commit
-(release-6); the hand-off views (`make views`) and integration notes of release
-1.0; the project's floorplan check, SRAM-pin reset query, four-state reset
-simulation, scan flush of every chain and tile-abstract check.
+setup and hold (release-6; release-9 on the mended RTL); flat timing in both modes at both corners
+(release-6); the flat insertion cap, skew and port-register window (release-8);
+one `make signoff` from a clean checkout of one commit (release-6, release-7,
+release-8); the hand-off views (`make views`) and integration notes of release
+1.0; the project's floorplan check, SRAM-pin reset query, weight SRAM reset query,
+four-state reset simulation, scan flush of every chain and tile-abstract check.
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- Top clock slew at the typical corner: 154.25 ps against 150 ps at four
-  flops of the flagger engine 2's operand gate (release-6), at the far end of
-  one leaf net (`clkbuf_3_7_0_u_flagger.g_engine[2].u_engine.operand_clk`,
-  `sg13g2_buf_16`, 0.221 pF, 0.052 ns of slew at the buffer). The net comes
-  from the tree stage; the flow times and repairs the slow and fast corners
-  only, so it never saw the typical one. This is the only sign-off check that
-  the top fails. The net's buffer and two others stand 240 um from their
-  twelve flops; on release-6's routed top a script that moves those
-  three buffers to their flops (run top-route-32, `runs/top-route-32.tcl`) brings the worst clock slew
-  at the typical corner to 0.080 ns, and signoff's clocks, slack (+0.022 ns,
-  +0.046 ns) and electrical checks pass; splitting the nets instead made it
-  worse (0.175 ns). The flow does not have this yet.
-- Port registers under their window: the corner turn's row registers at
-  4.336 ns (release-6) against the 4.4 ns floor. They share their branch
-  buffer with a stream-receiver register whose paths had 0.069 ns of setup
-  slack, so the limited balance left that branch early. A twin buffer for
-  such flops left them earlier still, since they are port registers
-  themselves (top-route-30, not kept). Letting the trim pass delay a branch
-  with a port register under 4.45 ns, within its setup limits (1b370af, after
-  6e7583f), takes them to 4.423 ns, and then every check that was run passes
-  except the net length: signoff's slack check (+0.040 ns setup, +0.026 ns
-  hold), flat timing in both modes at both corners, insertion and skew
-  (4.196 to 4.866 ns, 0.670 ns) (top-route-31). No release run has it yet.
-- Spine net length: 45 of 1,328 connections over 1.3 times their Manhattan
-  length (release-6; 214 in release-3): 21 return connections through one
-  route-stage hold cell at the beam sum's early return registers, placed 15
-  to 20 um beside the line from tile pin to register where the rows are
-  full, 20 feed connections that the router took round, and four others. The
-  feed lag (0860f6b) and the hold repair on extracted clock stages took out
-  release-3's feed connections through ECO hold cells.
+- Top sign-off: release-8 fails slack, electrical and record on the ECO's
+  moved registers; release-9 (3b6d627, ECO rerun) passes slack, electrical
+  and clocks but fails grid, routing and IR on the orientation of the cells
+  it put back. The fix (05ae6d7) has no finished run yet. The typical-corner
+  clock slew (release-6) and the port-register window pass since release-7:
+  the leaf-buffer move (292de7d, `flow/eco_leaf.tcl`) and the trim pass's
+  port-register floor (1b370af). `runs/top-route-32.tcl` is no longer part of
+  the flow; it runs on release-6's 7_final (commit 6e7583f).
+- Spine net length: 34 of 1,328 connections over 1.3 times their Manhattan
+  length (release-8; 45 in release-6, 214 in release-3), worst 2.695
+  (`u_tile1/pbeam_data[85]`, 43.0 um routed for 16.0 um, through one hold
+  cell): return connections through one route-stage hold cell at the beam
+  sum's early return registers, placed beside the line from tile pin to
+  register where the rows are full, feed connections that the router took
+  round, and weight-data connections. The feed lag (0860f6b) and the hold
+  repair on extracted clock stages took out release-3's feed connections
+  through ECO hold cells.
 - Field channels: the gap beside the weight SRAM at 62% (127 of 206 tracks),
   over the 60% of review R3 (counted in release-3; the floorplan is unchanged).
 - The integration notes describe release 1.0's views, not release-6's.
 - Two tile mutants survive (98, 110: `term_valid` and `weight_valid_q` without
-  reset) and three top mutants (14, 15, 104). The bench asserts each reset
+  reset) and two top mutants (15, 104; release-8's sign-off). The bench asserts each reset
   between clock edges in mid-traffic and checks every output's reset value at
   once (case `reset_midtraffic`), and they still survive. The argument for
   each, that no port can show the difference, is below.
@@ -159,8 +147,7 @@ reset across that edge; tile 110 writes once more the word already in flight
 into the pending weight set, which the fetch at set 448 of the first frame
 after reset rewrites before any use; top 104 only runs the lookup gate every
 cycle, or revives a drain token that any legal fabric reset kills again within
-four edges; top 14 changes only the order of a weight write against its
-channel's fetch, which the interface leaves free; top 15 writes intermediate
+four edges; top 15 writes intermediate
 flag vectors of one group that the final store of the same frame overwrites
 before they are read.
 
