@@ -511,3 +511,13 @@ A record of each run is beside this file.
      - 0
      - not reported (stopped)
      - 810,530
+   * - `release-10 <release-10.rst>`_
+     - 05ae6d7 on release-8's build (ECO, final and views rerun)
+     - top
+     - the cells put back take their old orientation too: top SIGNOFF PASS (31 checks), flat timing and insertion pass, spine net length fails (34)
+     - +0.082
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 810,530

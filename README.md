@@ -8,43 +8,42 @@ place, and forms four beams and the full correlation matrix of every channel.
 The top `bfc_top` holds the 13 SRAMs, ingest, flagger, corner turn and output
 logic; the partition `bfc_tile` is hardened once and placed four times.
 
-![Routed top](runs/release-9.png)
+![Routed top](runs/release-10.png)
 
-*Routed top of run release-9: the SRAM column on the west with the vertical
+*Routed top of run release-10: the SRAM column on the west with the vertical
 band along its edge (Metal4) and the gap beside the tiles, the four tiles and
 the spine between the tile rows (Metal5). Drawn by `flow/image.py` with
 `-rd kind=routed` from 7_final.def.*
 
-The block is **not signed off**. The RTL is that of commit 88e6ca7 (the
-restart's *lost* mark taken at a channel's sample 63, and the weight SRAM's
-command signals cleared synchronously). Release-7 and release-8 are two
-`make signoff` runs of commit a693761 from a clean checkout and an empty
-build, on two machines, with the same figures to the last digit
-(`runs/release-7.rst`). The tile passes its sign-off with the release bars
-(SIGNOFF PASS, 29 checks; setup +0.107 ns, hold +0.088 ns, 16.47 mW). The top
-passes 28 checks, clocks among them (the typical-corner clock slew of
-release-6 is gone), and fails slack (setup -0.749 ns at five endpoints,
-ingest registers into another SRAM's data inputs), electrical (two SRAM
-outputs over their capacitance limit, 179.4 fF and 66.97 fF against 64 fF)
-and record (the setup slack). Of the project's own checks, the insertion
-check passes with the port registers at 4.588 to 4.731 ns, flat timing fails
-in func at the slow corner on the same -0.749 ns path and passes in the other
-three views, the spine net length has 34 misses, and the floorplan check, the
-four-state reset simulation, the scan flush, the SRAM reset query, the weight
-SRAM reset query and the tile-abstract check pass.
+Both levels pass the sign-off with the release bars, **but not from one
+clean run**: the tile in release-8 (SIGNOFF PASS, 29 checks; setup
++0.107 ns, hold +0.088 ns, 16.47 mW), a clean `make signoff` of commit
+a693761, and the top in release-10 (SIGNOFF PASS, 31 checks; setup
++0.082 ns, hold +0.031 ns, 133.19 mW with its four tiles), which is
+release-8's build with the top's ECO stage and views rerun at commit 05ae6d7
+(`runs/release-10.rst`). A clean `make signoff` of a commit with this ECO
+has not been run. The RTL is that of commit 88e6ca7 (the restart's *lost*
+mark taken at a channel's sample 63, and the weight SRAM's command signals
+cleared synchronously). Of the project's own checks on release-10, flat
+timing passes in both modes at both corners, the insertion check passes
+(4.276 to 4.857 ns, skew 0.580 ns, port registers 4.588 to 4.731 ns), the
+floorplan check and the four-state reset simulation pass, the spine net
+length fails (34 misses, listed in `signoff/pending`), and the scan flush, the SRAM
+reset queries and the tile-abstract check had not finished on this build
+when this was written (`runs/release-10.rst`).
 
-The setup and capacitance misses come from the top's ECO: its setup repair
-sized three ingest registers up and legalization moved them 220 to 339 um
-from their places, away from the buffers put beside them. Commit 3b6d627
-puts a resized cell that legalization moved over 20 um back in its old place
-with its old master and takes out a driver buffer left over 100 um from its
-driver. Run release-9 reran only the ECO stage and the views on release-8's
-build with it (not a clean `make signoff`, `runs/release-9.rst`): the top's
-slack (setup +0.072 ns, hold +0.031 ns), electrical and clocks checks pass,
-but 18 cells put back kept the orientation of the rows legalization had
-found, and the grid (98 pins cut off), routing (one VDD-to-VSS short on
-Metal1) and IR checks fail. Commit 05ae6d7 restores the orientation; no
-finished run has it at the commit of this README.
+Release-7 and release-8 are two `make signoff` runs of commit a693761 on two
+machines with the same figures to the last digit (`runs/release-7.rst`):
+there the top failed slack (setup -0.749 ns at five endpoints), electrical
+(two SRAM outputs at 179.4 fF and 66.97 fF against 64 fF) and record. The
+ECO's setup repair had sized three ingest registers up and legalization
+had moved them 220 to 339 um, away from the buffers put beside them.
+Commit 3b6d627 puts a resized cell that legalization moved over 20 um back
+in its old place with its old master and takes out a driver buffer left
+over 100 um from its driver; in release-9 (that commit, ECO rerun) the cells
+put back kept the orientation of the rows legalization had found and the
+grid, routing and IR checks failed (`runs/release-9.rst`); commit 05ae6d7
+restores the orientation too.
 
 Release 1.0 (run release-1) is the hand-off that `doc/integration.rst`
 describes; later releases' views are built by the same `make views` and
@@ -54,7 +53,8 @@ been brought to the later figures.
 ## Targets and results
 
 Figures are from run release-6 (commit 6e7583f, frozen RTL of d45628a) unless another run is named; the
-paragraphs above give release-8's and release-9's, which have the RTL of 88e6ca7.
+paragraphs above give release-8's and release-10's, which have the RTL of 88e6ca7. The table's rows
+have not been brought to release-10 except where release-10 is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,23 +64,23 @@ paragraphs above give release-8's and release-9's, which have the RTL of 88e6ca7
 | top cells of its own | 15,000 estimated | 27,423 | release-3 (the top's RTL and synthesis are unchanged since) |
 | tile setup WNS, slow corner, OCV, extracted | 0 | +0.107 ns | release-6 |
 | tile hold WNS, fast corner | 0 | +0.088 ns | release-6 |
-| top setup WNS, slow corner, OCV, extracted | 0 | +0.037 ns (release-3: -0.499 ns) | release-6 |
-| top hold WNS, both corners | 0 | +0.046 ns (fast), +0.079 ns (slow, flat script) | release-6 |
-| top clock slew, typical corner | 150 ps max | 154.25 ps at 4 of 5,758 clock pins | release-6 |
-| flat timing, both levels' netlists and parasitics | 0 | func and shift pass at both corners (func slow +0.037 ns, worst hold +0.046 ns) | release-6 |
+| top setup WNS, slow corner, OCV, extracted | 0 | +0.082 ns (release-8: -0.749 ns; release-6: +0.037 ns) | release-10 |
+| top hold WNS, both corners | 0 | +0.031 ns (fast), +0.135 ns (slow, flat script) | release-10 |
+| top clock slew, typical corner | 150 ps max | within (signoff's clocks check passes; release-6: 154.25 ps at 4 pins) | release-10 |
+| flat timing, both levels' netlists and parasitics | 0 | func and shift pass at both corners (func slow +0.082 ns, worst hold +0.031 ns) | release-10 |
 | outline | 1.3:1 | 2,764.80 x 2,126.88 um | release-6 |
 | tile utilization at floorplan | 58% | 58.0% | release-6 |
 | plain channel between tiles | 40 um max | 39.84 um | release-6 |
 | field channels, vertical tracks used | 60% max (review R3) | 62% (gap beside the weight SRAM, 127 of 206 tracks) | release-3 (not counted again) |
-| compute-clock insertion | 5.1 ns max | 4.198 to 4.865 ns; port registers 4.336 to 4.760 ns, under the 4.4 to 5.1 ns window (4.423 ns in top-route-31) | flat script, release-6 |
-| compute-clock skew | 0.7 ns max | 0.667 ns (top flops 0.667 ns, SRAMs 0.303 ns, each tile 0.246 ns) | flat script, release-6 |
+| compute-clock insertion | 5.1 ns max | 4.276 to 4.857 ns; port registers 4.588 to 4.731 ns, within the 4.4 to 5.1 ns window | flat script, release-10 |
+| compute-clock skew | 0.7 ns max | 0.580 ns (top flops 0.564 ns, SRAMs 0.297 ns, each tile 0.246 ns) | flat script, release-10 |
 | static IR drop, tile | 1.5% | 0.261% (3.13 mV) | release-6 |
 | static IR drop, top | 1.5% | 0.276% (3.31 mV) | release-6 |
 | tile DRC, LVS | clean | clean, LVS passes | release-6 |
-| top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-6 |
-| spine net length | 1.3 x Manhattan | 45 of 1,328 connections over (worst 2.68, 51.8 um for 19.3 um); 214 in release-3 | release-6 |
+| top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-10 |
+| spine net length | 1.3 x Manhattan | 34 of 1,328 connections over (worst 2.695, 43.0 um for 16.0 um); 45 in release-6, 214 in release-3 | release-10 |
 | one tile abstract for four instances | yes | passes | release-6 |
-| power, workload | | tile 16.5 mW; top 133.2 mW with its four tiles | release-6 |
+| power, workload | | tile 16.5 mW (release-8); top 133.2 mW with its four tiles | release-10 |
 
 ## What is closed and what is open
 
@@ -93,8 +93,8 @@ bars; the flow from synthesis to GDS at both levels with scan, the tile's tree,
 the top's designed tree with its balance on the global routes and in the ECO,
 antenna repair, fill and the ECO stage; at the top, DRC, LVS, antenna, gate
 simulation, equivalence, crossings, grid, IR drop, power, electrical limits,
-setup and hold (release-6; release-9 on the mended RTL); flat timing in both modes at both corners
-(release-6); the flat insertion cap, skew and port-register window (release-8);
+setup and hold (release-6; release-10 on the mended RTL); flat timing in both modes at both corners
+(release-6, release-10); the flat insertion cap, skew and port-register window (release-8);
 one `make signoff` from a clean checkout of one commit (release-6, release-7,
 release-8); the hand-off views (`make views`) and integration notes of release
 1.0; the project's floorplan check, SRAM-pin reset query, weight SRAM reset query,
@@ -102,14 +102,12 @@ four-state reset simulation, scan flush of every chain and tile-abstract check.
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- Top sign-off: release-8 fails slack, electrical and record on the ECO's
-  moved registers; release-9 (3b6d627, ECO rerun) passes slack, electrical
-  and clocks but fails grid, routing and IR on the orientation of the cells
-  it put back. The fix (05ae6d7) has no finished run yet. The typical-corner
-  clock slew (release-6) and the port-register window pass since release-7:
-  the leaf-buffer move (292de7d, `flow/eco_leaf.tcl`) and the trim pass's
-  port-register floor (1b370af). `runs/top-route-32.tcl` is no longer part of
-  the flow; it runs on release-6's 7_final (commit 6e7583f).
+- One clean run: the top's sign-off passes on release-10, an ECO rerun on
+  release-8's build, not in one `make signoff` from a clean checkout. The
+  typical-corner clock slew (release-6) and the port-register window pass
+  since release-7: the leaf-buffer move (292de7d, `flow/eco_leaf.tcl`) and
+  the trim pass's port-register floor (1b370af). `runs/top-route-32.tcl` is
+  no longer part of the flow; it runs on release-6's 7_final (commit 6e7583f).
 - Spine net length: 34 of 1,328 connections over 1.3 times their Manhattan
   length (release-8; 45 in release-6, 214 in release-3), worst 2.695
   (`u_tile1/pbeam_data[85]`, 43.0 um routed for 16.0 um, through one hold
