@@ -49,7 +49,5 @@ Own checks
    flat timing shift slow    setup +6.517 ns, hold +0.135 ns      PASS
    flat timing shift fast    setup +6.975 ns, hold +0.031 ns      PASS
    spine net length          34 of 1,328 connections over 1.3 (worst 2.695, u_tile1/pbeam_data[85])       FAIL
-   floorplan (both levels), reset X check (both)                                                          PASS
-
-The scan flush, SRAM reset query, weight SRAM reset query and tile-abstract
-check were still running on this build when this record was written.
+   floorplan (both levels), reset X check (both), scan flush (both levels)                                PASS
+   SRAM reset query (both levels), weight SRAM reset query (synthesized and placed top), tile abstract     PASS

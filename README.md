@@ -27,10 +27,9 @@ mark taken at a channel's sample 63, and the weight SRAM's command signals
 cleared synchronously). Of the project's own checks on release-10, flat
 timing passes in both modes at both corners, the insertion check passes
 (4.276 to 4.857 ns, skew 0.580 ns, port registers 4.588 to 4.731 ns), the
-floorplan check and the four-state reset simulation pass, the spine net
-length fails (34 misses, listed in `signoff/pending`), and the scan flush, the SRAM
-reset queries and the tile-abstract check had not finished on this build
-when this was written (`runs/release-10.rst`).
+floorplan check, the four-state reset simulation, the scan flush, the SRAM
+reset query, the weight SRAM reset query and the tile-abstract check pass,
+and the spine net length fails (34 misses, listed in `signoff/pending`).
 
 Release-7 and release-8 are two `make signoff` runs of commit a693761 on two
 machines with the same figures to the last digit (`runs/release-7.rst`):
@@ -79,7 +78,7 @@ have not been brought to release-10 except where release-10 is named.
 | tile DRC, LVS | clean | clean, LVS passes | release-6 |
 | top DRC, LVS, antenna | clean | clean, LVS passes, no antenna violation | release-10 |
 | spine net length | 1.3 x Manhattan | 34 of 1,328 connections over (worst 2.695, 43.0 um for 16.0 um); 45 in release-6, 214 in release-3 | release-10 |
-| one tile abstract for four instances | yes | passes | release-6 |
+| one tile abstract for four instances | yes | passes | release-10 |
 | power, workload | | tile 16.5 mW (release-8); top 133.2 mW with its four tiles | release-10 |
 
 ## What is closed and what is open
