@@ -521,3 +521,13 @@ A record of each run is beside this file.
      - 0
      - 0
      - 810,530
+   * - `release-11 <release-11.rst>`_
+     - 208182d
+     - both
+     - make signoff from one commit with the current ECO: tile and top SIGNOFF PASS (29 and 31 checks), flat timing and insertion pass, spine net length fails (34)
+     - +0.082 (top), +0.107 (tile)
+     - 0
+     - +0.031 (top, fast), +0.088 (tile, fast)
+     - 0
+     - 0
+     - 810,527 (top), 520,101 (tile)
